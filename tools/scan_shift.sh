@@ -5,11 +5,11 @@ set -euo pipefail
 root=$(pwd)
 odb=$(realpath "$1")
 stitch_log=$2
-work=${3:-build/lpc/scan_shift}
+work=$(realpath -m "${3:-build/lpc/scan_shift}")
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 srams=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog
 
-for need in laypnr verilator; do
+for need in laypnr poppy; do
   command -v $need >/dev/null || { echo "scan shift: $need is missing"; exit 1; }
 done
 [ -f "$odb" ] || { echo "scan shift: no layout at $odb"; exit 1; }
@@ -26,16 +26,13 @@ fi
 LPC_ODB=$odb LPC_NETLIST=$work/lpc.v \
   laypnr -exit -no_init -threads 4 "$root/tools/write_netlist.tcl" > "$work/netlist.log" 2>&1
 
-verilator --binary --timing -j 8 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
-  --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= --top-module lpc_scan_tb \
-  -Wno-MODDUP --Mdir "$work/obj" -o sim \
-  tb/scan/lpc_scan_cells.v "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" \
-  "$srams/sky130_sram_2kbyte_1rw1r_32x512_8.v" "$srams/sky130_sram_1kbyte_1rw1r_32x256_8.v" \
-  "$work/lpc.v" tb/scan/lpc_scan_tb.sv > "$work/build.log" 2>&1 \
-  || { tail -20 "$work/build.log"; echo "scan shift: FAIL (build)"; exit 1; }
-
 set +e
-"$work/obj/sim" $lengths ${LPC_SCAN_EXTRA:-} > "$work/run.log" 2>&1
+# Four-state, zero-delay run. The project's scan cell models come after the
+# kit's, so they are the ones that stand.
+poppy sim --top lpc_scan_tb -nospecify -DFUNCTIONAL -DUNIT_DELAY= --threads 4 \
+  --timescale 1ns/1ps "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" tb/scan/lpc_scan_cells.v \
+  "$srams/sky130_sram_2kbyte_1rw1r_32x512_8.v" "$srams/sky130_sram_1kbyte_1rw1r_32x256_8.v" \
+  "$work/lpc.v" tb/scan/lpc_scan_tb.sv $lengths ${LPC_SCAN_EXTRA:-} > "$work/run.log" 2>&1
 status=$?
 set -e
 grep -E "SCAN (PASS|FAIL|ERROR)" "$work/run.log" | head -12

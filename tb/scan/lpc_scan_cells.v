@@ -1,6 +1,6 @@
 // Scan flops and the clock gate with a small clock-to-output delay, so that a
 // zero-delay simulation of a netlist with buffered clocks shifts without races.
-// They stand before the kit's models, which the simulator then passes over.
+// They are read after the kit's models, so these definitions stand.
 `timescale 1ns/1ps
 
 module sky130_fd_sc_hd__sdfxtp_1 (output reg Q, input CLK, input D, input SCD, input SCE);
