@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# Proves the netlist of the placed layout equal to the RTL, in functional mode.
-# Usage: tools/equivalence.sh PLACED.odb SYNTH_DIR
+# Proves the netlist of a layout equal to the RTL, in functional mode.
+# Usage: tools/equivalence.sh LAYOUT.odb SYNTH_DIR [WORK]
 set -euo pipefail
 root=$(pwd)
 odb=$(realpath "$1")
@@ -16,7 +16,7 @@ done
 [ -d "$synth/stages" ] || { echo "equivalence: no synthesis stages in $synth"; exit 1; }
 
 # eqcheck refuses paths through links and inputs in its working folder
-work=$(realpath "$(dirname "$synth")")/equivalence
+work=$(realpath -m "${3:-$(dirname "$synth")/equivalence}")
 rm -rf "$work"
 mkdir -p "$work/in"
 
