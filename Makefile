@@ -339,11 +339,13 @@ runs/lpc_congestion.png: $(RESULTS)/4_cts.odb flow/congestion_image.tcl flow/glo
 
 handoff: views clock-trees routed-timing runs/lpc_routed.png runs/lpc_congestion.png
 
-# Full sign-off from the committed files, then the project's own scripts: scan
-# shift on the final netlist, each reset alone in four-state simulation, the
-# clock-tree figures, and the floorplan, utilization and aspect-ratio check.
+# Full sign-off from the committed files, then the project's own scripts: the
+# equivalence proof and the scan shift on the final netlist, each reset alone in
+# four-state simulation, the clock-tree figures, and the floorplan, utilization
+# and aspect-ratio check.
 signoff: handoff check-floorplan
 	signoff run signoff/lpc.toml --out $(BUILD)/signoff
+	tools/equivalence.sh $(FINAL)/lpc.odb $(BUILD)/synth $(BUILD)/equivalence_final
 	tools/scan_shift.sh $(FINAL)/lpc.odb $(LOGS)/3_3_place_gp.log $(BUILD)/scan_shift
 	tools/fourstate_resets.sh
 
