@@ -45,7 +45,7 @@ FLOORPLAN_SCRIPTS := flow/config.mk flow/flow_sdc.tcl flow/floorplan.tcl flow/sc
 PLACE_SCRIPTS := flow/config.mk flow/scan_cells.tcl flow/scan_stitch.tcl flow/placed.tcl flow/tie_padding.tcl
 
 .PHONY: all synth unit-cells floorplan gplace place ci-flow check-floorplan check-constraints early timing clean FORCE \
-	function equivalence test signoff cts grt route final views clock-trees routed-timing handoff
+	function equivalence test signoff cts grt route final views views-check clock-trees routed-timing handoff
 all: place handoff
 
 # Stamps
@@ -294,6 +294,22 @@ VIEWS := $(HANDOFF)/lpc.gds $(HANDOFF)/lpc.lef $(HANDOFF)/lpc.v $(HANDOFF)/xfer_
 
 views: $(VIEWS)
 
+# The views read back one corner a session, as the level above reads them: LEF
+# and Liberty pins must agree, and the clock-to-output of out_valid must fall
+# from the slow to the fast corner, or a view carries another corner's delays.
+$(BUILD)/views_check.rpt: $(VIEWS) scripts/check_views.tcl
+	@printf "%-13s %5s %9s %9s\n" corner pins "late out" "early out" > $@.new
+	for corner in $(CORNER_NAMES); do \
+		LPC_TECH_LEF=$(TECH_LEF) LPC_LEF=$(HANDOFF)/lpc.lef LPC_LIB=$(HANDOFF)/lpc_$$corner.lib \
+			LPC_CORNER=$$corner LPC_WORK=$(HANDOFF) LPC_REPORT=$@.new $(PNR) scripts/check_views.tcl \
+			> $(BUILD)/views_check_$$corner.log 2>&1 || { tail -3 $(BUILD)/views_check_$$corner.log; exit 1; }; \
+	done
+	awk 'NR > 1 { late[NR] = $$3 } END { if (!(late[2] > late[3] && late[3] > late[4])) { print "views: out_valid clock-to-output is not slow > typical > fast"; exit 1 } }' $@.new
+	mv $@.new $@
+	cat $@
+
+views-check: $(BUILD)/views_check.rpt
+
 # Skew and insertion of every tree at each corner and mode, on the extracted
 # layout. The report is kept only when every tree meets its targets.
 $(BUILD)/clock_trees.rpt: $(foreach corner,$(CORNER_NAMES),$(HANDOFF)/lpc_$(corner).spef) \
@@ -337,7 +353,7 @@ runs/lpc_congestion.png: $(RESULTS)/4_cts.odb flow/congestion_image.tcl flow/glo
 	LPC_DEF=$(RESULTS)/4_cts.def LPC_IMAGE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
 		timeout 600 openroad -exit -no_init -threads $(THREADS) flow/congestion_image.tcl
 
-handoff: views clock-trees routed-timing runs/lpc_routed.png runs/lpc_congestion.png
+handoff: views views-check clock-trees routed-timing runs/lpc_routed.png runs/lpc_congestion.png
 
 # Full sign-off from the committed files, then the project's own scripts: the
 # equivalence proof and the scan shift on the final netlist, each reset alone in
