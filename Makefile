@@ -358,12 +358,14 @@ handoff: views views-check clock-trees routed-timing runs/lpc_routed.png runs/lp
 # Full sign-off from the committed files, then the project's own scripts: the
 # equivalence proof and the scan shift on the final netlist, each reset alone in
 # four-state simulation, the clock-tree figures, and the floorplan, utilization
-# and aspect-ratio check.
+# and aspect-ratio check. Every part runs, so one pass shows every miss.
 signoff: handoff check-floorplan
-	signoff run signoff/lpc.toml --out $(BUILD)/signoff
-	tools/equivalence.sh $(FINAL)/lpc.odb $(BUILD)/synth $(BUILD)/equivalence_final
-	tools/scan_shift.sh $(FINAL)/lpc.odb $(LOGS)/3_3_place_gp.log $(BUILD)/scan_shift
-	tools/fourstate_resets.sh
+	status=0; \
+	signoff run signoff/lpc.toml --out $(BUILD)/signoff || status=1; \
+	tools/equivalence.sh $(FINAL)/lpc.odb $(BUILD)/synth $(BUILD)/equivalence_final || status=1; \
+	tools/scan_shift.sh $(FINAL)/lpc.odb $(LOGS)/3_3_place_gp.log $(BUILD)/scan_shift || status=1; \
+	tools/fourstate_resets.sh || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)
