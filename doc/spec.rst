@@ -152,7 +152,9 @@ The pixel side counts lines in clk_pix. A frame start sets the line index to 0 a
 each later line start adds one. The index therefore counts every line that reached
 the pins, including lines that are later lost. Pixels before the first frame start
 after a reset, and line starts past FRAME_LINES - 1, are ignored. The last pixel of
-line FRAME_LINES - 1 ends the frame.
+line FRAME_LINES - 1 ends the frame. A source that sends more than LINE_PIXELS valid
+pixels after a line start has the surplus ignored up to the next line or frame
+start, and the line counts as whole.
 
 Each FIFO entry is 34 bits: the pixel, line start, frame start, frame end, a gap
 bit, a 2-bit frame tag and the 12-bit line index. The frame tag counts frames
