@@ -100,6 +100,7 @@
       "+test=workload",
       "+test=stop_restart +seed=3",
       "+test=stop_restart +seed=8",
+      "+test=long_stop +seed=23",
       "+test=resets +seed=5",
       "+test=reset_short +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
       "+test=reset_short +seed=9 +verilator+rand+reset+1",

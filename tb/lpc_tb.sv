@@ -1893,6 +1893,251 @@ module lpc_tb;
     closing_checks();
   endtask
 
+  // long core stops that lose line starts and a frame's last lines
+  localparam int LONG_PIXELS = 256;
+  localparam int LONG_LINES = 100;
+  localparam int LONG_FLYBACK = 100;
+  localparam int LONG_FRAME_GAP = 2400;
+
+  // An output line costs at most its pixels plus the 76 cycles that the line-time
+  // limit allows over a 1,024-pixel line.
+  function automatic longint line_cost(int line_pixels);
+    return longint'(line_pixels) + 76;
+  endfunction
+
+  // the east port has finished this line, among out_lines from first on
+  task automatic wait_east_line_end(int first, int index);
+    bit found;
+    found = 1'b0;
+    while (!found) begin
+      @(posedge clk_core);
+      for (int i = first; i < out_lines.size(); i++)
+        if (int'(out_lines[i].index) == index && out_lines[i].complete)
+          found = 1'b1;
+    end
+  endtask
+
+  // A longer flyback ahead of the line lets output line k - 3 finish early in line k.
+  // The stop asked for then closes the gate at once, in the middle of line k, since
+  // output line k - 2 needs line k whole.
+  task automatic long_stop_begin(frame_record frame, int line, int first_east, output stop_window window);
+    int usual_gap;
+    usual_gap = line_gap;
+    wait_for_pixel(frame, line - 1, 0);
+    line_gap = LONG_FLYBACK;
+    wait_for_pixel(frame, line, 0);
+    line_gap = usual_gap;
+    wait_east_line_end(first_east, line - 3);
+    core_stop_begin();
+    window = held_window;
+  endtask
+
+  // a tap of the output line reads a line of the range
+  function automatic bit needs_range(int index, int frame_lines, int first, int last);
+    for (int t = 0; t < TAPS; t++) begin
+      int source_index;
+      source_index = clamp_index(index + t + TAP_FIRST, frame_lines - 1);
+      if (source_index >= first && source_index <= last)
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // The east port must show exactly the lines of the frame outside the missing
+  // range, in order, flagged exactly when a tap reads the damaged range, and the
+  // frame's last line must end within the cost of the lines that wait for its end.
+  function automatic void check_long_frame(int number, int missing_first, int missing_last,
+                                           int damaged_first, int damaged_last,
+                                           longint end_from, int waiting_lines);
+    frame_record frame;
+    output_line lines[$];
+    int expected[$];
+    int seen;
+    int flagged;
+    longint end_edge;
+    longint limit;
+    longint next_edge;
+    frame = frames[number];
+
+    // lines of the number-th frame that the east port began
+    seen = -1;
+    foreach (out_lines[i]) begin
+      if (out_lines[i].frame_start)
+        seen++;
+      if (seen == number)
+        lines.push_back(out_lines[i]);
+    end
+    for (int k = 0; k < frame.frame_lines; k++)
+      if (k < missing_first || k > missing_last)
+        expected.push_back(k);
+    if (lines.size() == 0) begin
+      fail($sformatf("long_stop frame %0d: the east port began no such frame", number));
+      return;
+    end
+
+    // index sequence, flags and line lengths
+    if (lines.size() != expected.size())
+      fail($sformatf("long_stop frame %0d: %0d lines out, expected %0d (%0d lost)", number, lines.size(),
+                     expected.size(), frame.frame_lines - expected.size()));
+    flagged = 0;
+    foreach (lines[i]) begin
+      bit flag;
+      if (i >= expected.size())
+        break;
+      if (int'(lines[i].index) != expected[i]) begin
+        fail($sformatf("long_stop frame %0d: output line %0d has index %0d, expected %0d", number, i,
+                       lines[i].index, expected[i]));
+        continue;
+      end
+      flag = needs_range(expected[i], frame.frame_lines, damaged_first, damaged_last);
+      if (lines[i].interrupted != flag)
+        fail($sformatf("long_stop frame %0d line %0d: out_interrupted %0d, expected %0d", number,
+                       expected[i], lines[i].interrupted, flag));
+      if (!lines[i].complete || lines[i].pixels.size() != frame.line_pixels)
+        fail($sformatf("long_stop frame %0d line %0d: %0d pixels, expected %0d%s", number, expected[i],
+                       lines[i].pixels.size(), frame.line_pixels, lines[i].complete ? "" : ", no out_line_end"));
+      if (lines[i].interrupted)
+        flagged++;
+      if (i > 0 && missing_first <= missing_last && expected[i - 1] == missing_first - 1)
+        note($sformatf("long_stop frame %0d: line %0d follows line %0d", number, lines[i].index,
+                       lines[i - 1].index));
+    end
+
+    // frame end
+    end_edge = lines[lines.size() - 1].last_edge;
+    limit = end_from + longint'(waiting_lines) * line_cost(frame.line_pixels) + 64;
+    if (end_edge > limit)
+      fail($sformatf("long_stop frame %0d: the last line ended at edge %0d, %0d cycles after edge %0d, limit %0d",
+                     number, end_edge, end_edge - end_from, end_from, limit - end_from));
+    if (number + 1 < frames.size()) begin
+      next_edge = edge_after(frames[number + 1].lines[0].write_time[0]);
+      if (end_edge >= next_edge)
+        fail($sformatf("long_stop frame %0d: the last line ended only after the next frame began", number));
+    end
+    note($sformatf("long_stop frame %0d: %0d lines out, %0d lost, %0d flagged, last line %0d ended %0d cycles after edge %0d",
+                   number, lines.size(), frame.frame_lines - lines.size(), flagged,
+                   lines[lines.size() - 1].index, end_edge - end_from, end_from));
+  endfunction
+
+  // After a restart the east port starts a line within one line cost.
+  function automatic void check_resume(stop_window window, string what);
+    longint opened;
+    longint first;
+    opened = edge_after(window.open_early);
+    first = -1;
+    foreach (out_lines[i])
+      if (first < 0 && out_lines[i].first_edge >= opened)
+        first = out_lines[i].first_edge;
+    if (first < 0 || first - opened > line_cost(LONG_PIXELS))
+      fail($sformatf("long_stop: no output line within %0d cycles of the restart %s", line_cost(LONG_PIXELS), what));
+  endfunction
+
+  // The core stops in line 97 and restarts two line times after the frame's last
+  // pixel, so the frame's end is lost to the full FIFO. With hold_pix, clk_pix stops
+  // at the frame's end and runs again only 1,500 periods after the restart.
+  task automatic long_stop_closing(bit hold_pix, output stop_window window);
+    frame_record frame;
+    int first_east;
+    frame = new_frame(LONG_PIXELS, LONG_LINES);
+    first_east = out_lines.size();
+    fork
+      send_frame(frame);
+      begin
+        long_stop_begin(frame, 97, first_east, window);
+        while (pix_frame_active == frame.number)
+          @(posedge clk_pix);
+        if (hold_pix) begin
+          pix_clock_holds++;
+          #(2.0 * real'(LONG_PIXELS + line_gap) * PIX_PERIOD);
+          core_stop_end();
+          #(1500.0 * PIX_PERIOD);
+          pix_clock_holds--;
+        end else begin
+          pix_wait(2 * (LONG_PIXELS + line_gap));
+          core_stop_end();
+        end
+      end
+    join
+  endtask
+
+  task automatic test_long_stop();
+    frame_record frame;
+    stop_window middle;
+    stop_window closing;
+    stop_window quiet;
+    longint end_from;
+    logic [31:0] status;
+    int first_east;
+    pix_idle_percent = 3;
+    line_gap = 24;
+    initial_reset(5);
+    bring_up(LONG_PIXELS, LONG_LINES, 32'hfff0_0000, 32'h40_1000, 32'h40_0000, 32'd1500, 32'h2_0000, 32'h800,
+             32'd1500, 1'b0, 3.0);
+    @(posedge clk_pix);
+
+    // stop in the middle of line 20, restart in the middle of line 23
+    frame = new_frame(LONG_PIXELS, LONG_LINES);
+    first_east = out_lines.size();
+    fork
+      send_frame(frame);
+      begin
+        long_stop_begin(frame, 20, first_east, middle);
+        wait_for_pixel(frame, 23, LONG_PIXELS / 2);
+        core_stop_end();
+      end
+    join
+    pix_wait(LONG_FRAME_GAP);
+
+    // stop in the middle of line 97, restart after the frame's last pixel
+    long_stop_closing(1'b0, closing);
+    pix_wait(LONG_FRAME_GAP);
+
+    // the same, with clk_pix stopped from the frame's end until well after the restart
+    long_stop_closing(1'b1, quiet);
+    pix_wait(LONG_FRAME_GAP);
+
+    // the next frame, whole
+    normal_frame(LONG_PIXELS, LONG_LINES);
+    closing_checks();
+    read_status(status);
+    if (status[6:0] != 7'd0)
+      fail($sformatf("long_stop: STATUS is %h after the run", status));
+
+    // where the stops fell
+    if (middle.close_early <= frames[0].lines[20].write_time[0] ||
+        middle.close_late >= frames[0].lines[20].write_time[LONG_PIXELS - PIX_FIFO_DEPTH - 8] ||
+        middle.open_early <= frames[0].lines[23].write_time[0] ||
+        middle.open_late >= frames[0].lines[23].write_time[LONG_PIXELS - 40])
+      fail("long_stop: the first stop did not close within line 20 and open within line 23");
+    if (closing.close_early <= frames[1].lines[97].write_time[0] ||
+        closing.close_late >= frames[1].lines[97].write_time[LONG_PIXELS - PIX_FIFO_DEPTH - 8] ||
+        closing.open_early <= frames[1].lines[LONG_LINES - 1].write_time[LONG_PIXELS - 1])
+      fail("long_stop: the second stop did not close within line 97 and open after the frame");
+    if (quiet.close_early <= frames[2].lines[97].write_time[0] ||
+        quiet.close_late >= frames[2].lines[97].write_time[LONG_PIXELS - PIX_FIFO_DEPTH - 8] ||
+        quiet.open_early <= frames[2].lines[LONG_LINES - 1].write_time[LONG_PIXELS - 1])
+      fail("long_stop: the third stop did not close within line 97 and open after the frame");
+
+    // lines 21 and 22 are missing, 20 and 23 damaged
+    end_from = edge_after(frames[0].lines[LONG_LINES - 1].write_time[LONG_PIXELS - 1]) + longint'(INTAKE_LATENCY);
+    check_long_frame(0, 21, 22, 20, 23, end_from, 3);
+    check_resume(middle, "within line 23");
+
+    // lines 98 and 99 are missing, 97 damaged, and the frame ends from the restart
+    end_from = edge_after(closing.open_early);
+    check_long_frame(1, 98, 99, 97, 99, end_from, 3);
+    check_resume(closing, "after the frame");
+
+    // the same with clk_pix stopped, so the core learns of the end without it
+    end_from = edge_after(quiet.open_early);
+    check_long_frame(2, 98, 99, 97, 99, end_from, 3);
+    check_resume(quiet, "with clk_pix stopped");
+
+    // the next frame, with nothing missing
+    end_from = edge_after(frames[3].lines[LONG_LINES - 1].write_time[LONG_PIXELS - 1]) + longint'(INTAKE_LATENCY);
+    check_long_frame(3, 1, 0, 1, 0, end_from, 3);
+  endtask
+
   // back-pressure: random out_ready and long stalls that drop lines
   task automatic test_backpressure();
     frame_record frame;
@@ -2617,6 +2862,7 @@ module lpc_tb;
     case (test_name)
       "workload": test_workload();
       "stop_restart": test_stop_restart();
+      "long_stop": test_long_stop();
       "backpressure": test_backpressure();
       "geometry": test_geometry();
       "registers": test_registers();
