@@ -150,9 +150,15 @@ Second review
        end is never seen.
      - Lines are counted in clk_pix, also during overflow. Every FIFO entry carries
        its line index and frame tag, and a frame-end entry is written as soon as
-       there is room when the frame's last pixel was dropped.
-     - test=stop_restart (two long core stops that overflow the FIFO),
-       test=backpressure (lines dropped for lack of a bank)
+       there is room when the frame's last pixel was dropped. The pending frame
+       end also crosses as a level of its own, so the frame ends when clk_pix
+       stops before there is room.
+     - test=long_stop (one stop of three line times loses lines 21 and 22 and
+       the start of 23, two more lose the last two lines of a frame, the second
+       with clk_pix stopped from the frame's end until after the restart, with
+       every index after the gap, the lines lost, the flags and the time to each
+       frame's end checked), test=stop_restart (two long core stops that
+       overflow the FIFO), test=backpressure (lines dropped for lack of a bank)
    * - 17
      - serious
      - A timebase on the gated clock stops with the core, so timestamps across a

@@ -162,8 +162,14 @@ modulo 4 in clk_pix. The gap bit says that at least one
 pixel was dropped, because the FIFO was full, between this entry and the previous
 written one. When the last pixel of a frame is itself dropped, the pixel side
 writes a frame-end entry with line index 4095 and no pixel as soon as there is room.
-The core side therefore learns of every frame end, even when the last lines were
-lost, and the index in every entry keeps line numbers right after an overflow.
+The pending frame end also crosses to the core as a level of its own, synchronized
+in three stages on the free clock like the FIFO pointers. Room never comes when
+clk_pix stops between scans with the FIFO full, so the core side then ends the frame
+from that level once the FIFO has been empty for two more cycles. Every entry
+written ahead of the lost last pixel has crossed by then. A frame-end entry that
+still arrives later finds the frame closed and is dropped. The core side therefore
+learns of every frame end, even when the last lines were lost and clk_pix has
+stopped, and the index in every entry keeps line numbers right after an overflow.
 
 Geometry changes only while RUN is 0 and no frame is in flight, so the pixel side
 reads LINE_PIXELS and FRAME_LINES as static settings.

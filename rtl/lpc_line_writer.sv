@@ -14,6 +14,7 @@ module lpc_line_writer
   input  logic                                  fifo_pop,
   input  logic [PIX_FIFO_BITS-1:0]              fifo_word,
   input  logic                                  fifo_realign,
+  input  logic                                  end_pending,
 
   input  logic [1:0]                            table_valid,
   input  line_result_t [1:0]                    table_result,
@@ -81,6 +82,9 @@ module lpc_line_writer
   logic                       pixel_taken;
   logic                       line_begin;
   logic                       end_taken;
+  logic                       fifo_idle;
+  logic [1:0]                 idle_history;
+  logic                       end_assumed;
   logic                       frame_stop;
   logic                       line_cut;
   logic                       line_complete;
@@ -98,8 +102,10 @@ module lpc_line_writer
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       entry_valid <= 1'b0;
+      idle_history <= '0;
     end else begin
       entry_valid <= fifo_pop;
+      idle_history <= {idle_history[0], fifo_idle};
     end
   end
 
@@ -159,6 +165,14 @@ module lpc_line_writer
   assign line_begin = pixel_taken
                       && (frame_begin || entry_line_start || (entry_index != line_index) || !line_open);
   assign end_taken = accept && end_only && frame_open;
+
+  // The pixel side writes a lost frame end only once there is room, which never
+  // comes when clk_pix stops between scans. Its pending level ends the frame
+  // instead, after the FIFO has been empty for two more cycles, because every entry
+  // written ahead of it crossed before the level rose. A frame-end entry that still
+  // arrives later finds the frame closed and is dropped.
+  assign fifo_idle = end_pending && !fifo_pop && !entry_valid;
+  assign end_assumed = accept && frame_open && fifo_idle && (&idle_history);
   assign frame_stop = frame_open && !accept;
 
   assign alloc_frame = frame_begin ? frame_count + 1'b1 : frame_count;
@@ -167,9 +181,9 @@ module lpc_line_writer
   assign last_column = 10'(line_pixels - 11'd1);
   assign column = line_begin ? '0 : line_count;
   assign line_complete = pixel_taken && !line_begin && (line_count == last_column);
-  assign line_cut = line_open && (line_begin || end_taken || frame_stop
+  assign line_cut = line_open && (line_begin || end_taken || end_assumed || frame_stop
                                   || (pixel_taken && entry_frame_end && !line_complete));
-  assign frame_end_taken = end_taken || (pixel_taken && entry_frame_end);
+  assign frame_end_taken = end_taken || end_assumed || (pixel_taken && entry_frame_end);
 
   assign target_bank = line_begin ? (alloc_ok ? alloc_bank : '0) : line_bank;
   assign target_stored = line_begin ? alloc_ok : line_stored;

@@ -2,6 +2,8 @@
 // lines and frames with the static geometry, and each counted pixel is written to
 // the FIFO one edge later, or dropped with a gap mark when the FIFO is full. The
 // same edge flips the line-start toggle and holds the line's index and frame tag.
+// A frame end whose last pixel was dropped stays pending until it can be written,
+// and the pending level also goes to the core on its own.
 module lpc_pix_capture
   import lpc_pkg::*;
 (
@@ -21,7 +23,8 @@ module lpc_pix_capture
   output logic                       line_toggle,
   output logic [LINE_INDEX_BITS-1:0] line_index_held,
   output logic [FRAME_TAG_BITS-1:0]  line_frame_held,
-  output logic                       line_frame_start_held
+  output logic                       line_frame_start_held,
+  output logic                       end_pending
 );
 
   logic [PIXEL_BITS-1:0]      pin_data;
@@ -35,7 +38,6 @@ module lpc_pix_capture
   logic [LINE_INDEX_BITS-1:0] line_index;
   logic [9:0]                 pixel_count;
   logic                       gap_pending;
-  logic                       end_pending;
   logic [FRAME_TAG_BITS-1:0]  end_tag;
 
   logic [9:0]                 last_column;

@@ -58,6 +58,8 @@ module lpc_pix_intake
   logic [LINE_INDEX_BITS-1:0] line_index_held;
   logic [FRAME_TAG_BITS-1:0]  line_frame_held;
   logic                       line_frame_start_held;
+  logic                       end_pending;
+  logic                       end_pending_sync;
   logic [1:0]                 table_valid;
   line_result_t [1:0]         table_result;
   logic                       unused_settings;
@@ -82,7 +84,19 @@ module lpc_pix_intake
     .line_toggle          (line_toggle),
     .line_index_held      (line_index_held),
     .line_frame_held      (line_frame_held),
-    .line_frame_start_held(line_frame_start_held)
+    .line_frame_start_held(line_frame_start_held),
+    .end_pending          (end_pending)
+  );
+
+  // Like the FIFO's pointers, the pending frame end is synchronized on the free
+  // clock without reset, so its order against them holds across a core stop.
+  lpc_sync #(
+    .STAGES(3)
+  ) u_end_pending_sync (
+    .clk  (clk_free),
+    .rst_n(1'b1),
+    .d    (end_pending),
+    .q    (end_pending_sync)
   );
 
   lpc_pix_fifo #(
@@ -133,6 +147,7 @@ module lpc_pix_intake
     .fifo_pop           (fifo_pop),
     .fifo_word          (fifo_word),
     .fifo_realign       (fifo_realign),
+    .end_pending        (end_pending_sync),
     .table_valid        (table_valid),
     .table_result       (table_result),
     .bank_write_enable  (bank_write_enable),

@@ -60,12 +60,12 @@ from = ["u_core_stop.stopped", "u_reg_port.stop_request",
         "u_ifm_capture.u_fifo.write_gray", "u_ifm_capture.u_fifo.write_held",
         "u_pix_intake.u_fifo.read_ack", "u_pix_intake.u_fifo.read_gray",
         "u_pix_intake.u_fifo.write_gray", "u_pix_intake.u_fifo.write_held",
-        "u_pix_intake.u_capture.line_toggle",
+        "u_pix_intake.u_capture.line_toggle", "u_pix_intake.u_capture.end_pending",
         "u_reg_port.access_toggle", "u_reg_port.settings_toggle",
         "u_reg_port.u_core.answer_toggle", "u_reg_port.u_core.settings_ack_toggle",
         "u_reg_port.u_hold.hold", "u_reg_port.u_hold.echo",
         "u_reg_port.u_core.u_hold.hold", "u_reg_port.u_core.u_hold.echo"]
-reason = "Gray FIFO pointers, handshake toggles and held-in-reset levels, each through its own lpc_sync"
+reason = "Gray FIFO pointers, handshake toggles, held-in-reset levels and the pending frame end, each through its own lpc_sync"
 
 [[crossing]]
 scheme = "reset"
