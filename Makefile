@@ -16,6 +16,7 @@ THREADS ?= 8
 BUILD ?= build/lpc
 STAMPS := $(BUILD)/stamps
 RESULTS := $(BUILD)/orfs/results/sky130hd/lpc/base
+LOGS := $(BUILD)/orfs/logs/sky130hd/lpc/base
 PYTHON ?= python3
 
 export LPC_BUILD := $(abspath $(BUILD))
