@@ -67,7 +67,25 @@ reports and the changes that followed.
      - 0
      - 0
      - 0.575
+   * - signoff_clean.rst (commit 33616a8)
+     - SIGNOFF FAIL (mutants)
+     - +0.886
+     - 0
+     - +0.073
+     - 0
+     - 0
+     - 0.575
+   * - signoff_third.rst (commit eafcef8)
+     - SIGNOFF PASS
+     - +1.942
+     - 0
+     - +0.086
+     - 0
+     - 0
+     - 0.602
 
 The first sign-off ran on the layout of an earlier flow state, before the final
 hold and tree settings of layout_first.rst. signoff_second.rst is the run on the
-layout that the committed flow builds.
+layout that the committed flow builds. signoff_clean.rst is the first whole
+make signoff from a clean checkout, and signoff_third.rst the run after the one
+RTL change that followed the freeze.
