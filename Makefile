@@ -47,7 +47,7 @@ PLACE_SCRIPTS := flow/config.mk flow/scan_cells.tcl flow/scan_stitch.tcl flow/pl
 
 .PHONY: all synth unit-cells floorplan gplace place ci-flow check-floorplan check-constraints early timing clean FORCE \
 	function equivalence test signoff release cts grt route final views views-check clock-trees routed-timing handoff \
-	ir-edge
+	eco1 power-sources check-power-sources check-supply-pins
 all: place handoff
 
 # Stamps
@@ -251,10 +251,33 @@ $(FINAL)/lpc.gds: $(STAMPS)/final.sha
 
 final: $(FINAL)/lpc.gds
 
-# Hand-off views. Each corner's parasitics and timing model come from a session
-# with that corner alone, and the models from constraints without the input
-# drivers, which the level above supplies.
+# Release 1.1: supply pins carried to the die edges by a met5-only change on the
+# release 1.0 final database. The DEF is streamed from a results folder of its
+# own, where the layer table finds the LEFs, so that no via goes missing.
+ECO1 := $(BUILD)/eco1
+ECO1_RESULTS := $(BUILD)/orfs/results/sky130hd/lpc/eco1
+ECO1_LOGS := $(BUILD)/orfs/logs/sky130hd/lpc/eco1
+
+$(STAMPS)/eco1.sha: $(FINAL)/lpc.gds eco/supply_pins.tcl flow/stream_finish.py $(STREAM_TECH) tools/tools.mk \
+		$(STAMPS)/tools.txt FORCE
+	$(stamp)
+
+$(ECO1)/lpc.gds: $(STAMPS)/eco1.sha
+	rm -rf $(ECO1) $(ECO1_RESULTS)
+	mkdir -p $(ECO1) $(ECO1_RESULTS) $(ECO1_LOGS)
+	LPC_ODB=$(FINAL)/lpc.odb LPC_OUT=$(ECO1) $(PNR) eco/supply_pins.tcl 2>&1 | tee $(ECO1)/supply_pins.log
+	cp $(FINAL)/lpc.v $(ECO1)/lpc.v
+	cp $(ECO1)/lpc.def $(ECO1_RESULTS)/6_final.def
+	$(ORFS) FLOW_VARIANT=eco1 do-gds KLAYOUT_TECH_FILE=$(abspath $(STREAM_TECH))
+	$(PYTHON_EXE) flow/stream_finish.py $(ECO1_RESULTS)/6_final.gds $@
+
+eco1: $(ECO1)/lpc.gds
+
+# Hand-off views of the release 1.1 layout. Each corner's parasitics and timing
+# model come from a session with that corner alone, and the models from
+# constraints without the input drivers, which the level above supplies.
 HANDOFF := $(BUILD)/handoff
+LAYOUT := $(ECO1)
 CORNER_NAMES := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 CELL_LIB_DIR := $(PDK_LIBS)/sky130_fd_sc_hd/lib
 RCX_RULES_DIR := $(PDK_ROOT)/sky130A/libs.tech/openlane
@@ -268,25 +291,31 @@ $(UNDRIVEN_SDC): $(FUNC_SDC)
 	@mkdir -p $(@D)
 	sed '/^set_driving_cell/d' $< > $@
 
-$(HANDOFF)/lpc_%.lib $(HANDOFF)/lpc_%.spef: $(FINAL)/lpc.gds flow/view_timing.tcl $(UNDRIVEN_SDC)
+$(HANDOFF)/lpc_%.lib $(HANDOFF)/lpc_%.spef: $(LAYOUT)/lpc.gds flow/view_timing.tcl $(UNDRIVEN_SDC)
 	@mkdir -p $(@D)
-	LPC_ODB=$(FINAL)/lpc.odb LPC_LIBS="$(call corner_libs,$*)" LPC_CORNER=$* LPC_OUT=$(HANDOFF) \
+	LPC_ODB=$(LAYOUT)/lpc.odb LPC_LIBS="$(call corner_libs,$*)" LPC_CORNER=$* LPC_OUT=$(HANDOFF) \
 		LPC_RCX=$(RCX_RULES_DIR)/rules.openrcx.sky130A.$(RC_$*).calibre LPC_SDC=$(UNDRIVEN_SDC) \
 		$(PNR) flow/view_timing.tcl > $(HANDOFF)/lpc_$*.log 2>&1
 
-$(HANDOFF)/lpc_func.sdc $(HANDOFF)/lpc.lef &: $(HANDOFF)/lpc_ss_100C_1v60.spef flow/view_block.tcl $(FUNC_SDC)
-	LPC_ODB=$(FINAL)/lpc.odb LPC_LIBS="$(call corner_libs,ss_100C_1v60)" LPC_SPEF=$< LPC_SDC=$(FUNC_SDC) \
-		LPC_MODE=func LPC_OUT=$(HANDOFF) $(PNR) flow/view_block.tcl > $(HANDOFF)/lpc_func.log 2>&1
+$(HANDOFF)/lpc_func.sdc $(ECO1)/lpc_obstructed.lef &: $(HANDOFF)/lpc_ss_100C_1v60.spef flow/view_block.tcl $(FUNC_SDC)
+	LPC_ODB=$(LAYOUT)/lpc.odb LPC_LIBS="$(call corner_libs,ss_100C_1v60)" LPC_SPEF=$< LPC_SDC=$(FUNC_SDC) \
+		LPC_MODE=func LPC_OUT=$(HANDOFF) LPC_LEF=$(ECO1)/lpc_obstructed.lef $(PNR) flow/view_block.tcl \
+		> $(HANDOFF)/lpc_func.log 2>&1
+
+# The abstract obstructs met5 everywhere but over the supply pins, grown by the
+# met5 spacing, so that the chip can run its straps onto them from either edge
+$(HANDOFF)/lpc.lef: $(ECO1)/lpc_obstructed.lef eco/open_supply_pins.py $(TECH_LEF)
+	$(PYTHON_EXE) eco/open_supply_pins.py $< $(TECH_LEF) $@
 
 $(HANDOFF)/lpc_shift.sdc: $(HANDOFF)/lpc_ss_100C_1v60.spef flow/view_block.tcl $(SHIFT_SDC)
-	LPC_ODB=$(FINAL)/lpc.odb LPC_LIBS="$(call corner_libs,ss_100C_1v60)" LPC_SPEF=$< LPC_SDC=$(SHIFT_SDC) \
+	LPC_ODB=$(LAYOUT)/lpc.odb LPC_LIBS="$(call corner_libs,ss_100C_1v60)" LPC_SPEF=$< LPC_SDC=$(SHIFT_SDC) \
 		LPC_MODE=shift LPC_OUT=$(HANDOFF) $(PNR) flow/view_block.tcl > $(HANDOFF)/lpc_shift.log 2>&1
 
-$(HANDOFF)/lpc.gds $(HANDOFF)/lpc.v: $(HANDOFF)/%: $(FINAL)/%
+$(HANDOFF)/lpc.gds $(HANDOFF)/lpc.v: $(HANDOFF)/%: $(LAYOUT)/%
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/xfer_pin_order.txt: $(FINAL)/lpc.gds
+$(HANDOFF)/xfer_pin_order.txt: $(LAYOUT)/lpc.gds
 	@mkdir -p $(@D)
 	cp $(BUILD)/xfer_pin_order.txt $@
 
@@ -321,7 +350,7 @@ $(BUILD)/clock_trees.rpt: $(foreach corner,$(CORNER_NAMES),$(HANDOFF)/lpc_$(corn
 	@printf "%-13s %-6s %-9s %6s %9s %6s %10s %10s  %s\n" corner mode clock sinks insertion skew "sink slew" "tree slew" verdict > $@.new
 	status=0; \
 	for corner in $(CORNER_NAMES); do for mode in func shift; do \
-		LPC_ODB=$(FINAL)/lpc.odb LPC_LIBS="$(CELL_LIB_DIR)/sky130_fd_sc_hd__$$corner.lib $(SRAM_LIBS)" \
+		LPC_ODB=$(LAYOUT)/lpc.odb LPC_LIBS="$(CELL_LIB_DIR)/sky130_fd_sc_hd__$$corner.lib $(SRAM_LIBS)" \
 			LPC_SPEF=$(HANDOFF)/lpc_$$corner.spef LPC_SDC=constraints/lpc_$$mode.sdc LPC_CORNER=$$corner \
 			LPC_MODE=$$mode LPC_REPORT=$@.new $(PNR) scripts/clock_tree_report.tcl \
 			> $(BUILD)/clock_trees_$${corner}_$$mode.log 2>&1 || { status=1; tail -8 $(BUILD)/clock_trees_$${corner}_$$mode.log; }; \
@@ -337,7 +366,7 @@ $(BUILD)/routed_timing.rpt: $(HANDOFF)/lpc_ss_100C_1v60.spef $(HANDOFF)/lpc_ff_n
 	@printf "%-13s %-6s %-13s %-5s %9s %10s %7s\n" corner mode group check "worst" "failing" count > $@.new
 	rm -f $@.new.paths
 	for corner in ss_100C_1v60 ff_n40C_1v95; do for mode in func shift; do \
-		LPC_ODB=$(FINAL)/lpc.odb LPC_LIBS="$(CELL_LIB_DIR)/sky130_fd_sc_hd__$$corner.lib $(SRAM_LIBS)" \
+		LPC_ODB=$(LAYOUT)/lpc.odb LPC_LIBS="$(CELL_LIB_DIR)/sky130_fd_sc_hd__$$corner.lib $(SRAM_LIBS)" \
 			LPC_SPEF=$(HANDOFF)/lpc_$$corner.spef LPC_SDC=constraints/lpc_$$mode.sdc LPC_CORNER=$$corner \
 			LPC_MODE=$$mode LPC_REPORT=$@.new $(PNR) flow/routed_timing.tcl > $(BUILD)/routed_timing_$${corner}_$$mode.log 2>&1; \
 	done; done
@@ -355,33 +384,11 @@ TIMING_RECORD := $(BUILD)/timing_record
 timing-record: $(foreach corner,$(CORNER_NAMES),$(HANDOFF)/lpc_$(corner).spef) scripts/timing_record.tcl \
 		$(FUNC_SDC) $(SHIFT_SDC)
 	for corner in $(CORNER_NAMES); do for mode in func shift; do \
-		LPC_ODB=$(FINAL)/lpc.odb LPC_LIBS="$(CELL_LIB_DIR)/sky130_fd_sc_hd__$$corner.lib $(SRAM_LIBS)" \
+		LPC_ODB=$(LAYOUT)/lpc.odb LPC_LIBS="$(CELL_LIB_DIR)/sky130_fd_sc_hd__$$corner.lib $(SRAM_LIBS)" \
 			LPC_SPEF=$(HANDOFF)/lpc_$$corner.spef LPC_SDC=constraints/lpc_$$mode.sdc LPC_CORNER=$$corner \
 			LPC_MODE=$$mode LPC_OUT=$(TIMING_RECORD) $(PNR) scripts/timing_record.tcl \
 			> $(TIMING_RECORD)_$${corner}_$$mode.log 2>&1 || { tail -3 $(TIMING_RECORD)_$${corner}_$$mode.log; exit 1; }; \
 	done; done
-
-# Static IR drop with the supplies fed only at the met5 strap ends on the die
-# edge, which is all the chip can reach, at the workload's activity on the final
-# netlist. The report is kept only when both rails are within 3%.
-IR_EDGE := $(BUILD)/ir_edge
-BENCH_FILES := rtl/lpc_pkg.sv model/lpc_model_pkg.sv tb/lpc_tb_pkg.sv tb/lpc_tb.sv
-
-$(IR_EDGE)/workload.saif: $(FINAL)/lpc.gds $(BENCH_FILES) tools/ir_activity.sh
-	tools/ir_activity.sh $(FINAL)/lpc.v $@ $(IR_EDGE)/activity
-
-$(BUILD)/ir_edge.rpt: $(IR_EDGE)/workload.saif $(HANDOFF)/lpc_tt_025C_1v80.spef $(SRAM_LIBS) scripts/ir_edge.tcl \
-		$(FUNC_SDC)
-	LPC_ODB=$(FINAL)/lpc.odb LPC_LIBS="$(call corner_libs,tt_025C_1v80)" LPC_SPEF=$(HANDOFF)/lpc_tt_025C_1v80.spef \
-		LPC_SDC=$(FUNC_SDC) LPC_SAIF=$< LPC_WORK=$(IR_EDGE) LPC_REPORT=$@.new LPC_IMAGE=$(IR_EDGE)/drop_map.png \
-		$(PNR) scripts/ir_edge.tcl > $(IR_EDGE)/ir_edge.log 2>&1 || { cat $@.new 2>/dev/null; tail -3 $(IR_EDGE)/ir_edge.log; exit 1; }
-	mv $@.new $@
-	cat $@
-
-ir-edge: $(BUILD)/ir_edge.rpt
-
-runs/lpc_ir_edge.png: $(BUILD)/ir_edge.rpt
-	cp $(IR_EDGE)/drop_map.png $@
 
 # Pictures of the routed layout and of the global routes' congestion. The
 # router draws none, so OpenROAD reads the DEF.
@@ -389,29 +396,60 @@ runs/lpc_routed.png: $(FINAL)/lpc.gds flow/routed_image.tcl
 	LPC_DEF=$(FINAL)/lpc.def LPC_IMAGE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
 		timeout 600 openroad -exit -no_init -threads $(THREADS) flow/routed_image.tcl
 
+runs/lpc_eco1_routed.png: $(ECO1)/lpc.gds flow/routed_image.tcl
+	LPC_DEF=$(ECO1)/lpc.def LPC_IMAGE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+		timeout 600 openroad -exit -no_init -threads $(THREADS) flow/routed_image.tcl
+
+runs/lpc_eco1_edge.png: $(ECO1)/lpc.gds flow/edge_image.tcl
+	LPC_DEF=$(ECO1)/lpc.def LPC_IMAGE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+		timeout 600 openroad -exit -no_init -threads $(THREADS) flow/edge_image.tcl
+
 runs/lpc_congestion.png: $(RESULTS)/4_cts.odb flow/congestion_image.tcl flow/global_route.tcl
 	LPC_DEF=$(RESULTS)/4_cts.def LPC_IMAGE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
 		timeout 600 openroad -exit -no_init -threads $(THREADS) flow/congestion_image.tcl
 
-handoff: views views-check clock-trees routed-timing timing-record runs/lpc_routed.png runs/lpc_congestion.png
+handoff: views views-check clock-trees routed-timing timing-record runs/lpc_routed.png runs/lpc_congestion.png \
+	runs/lpc_eco1_routed.png runs/lpc_eco1_edge.png
 
-# Full sign-off from the committed files, then the project's own scripts: the
-# equivalence proof and the scan shift on the final netlist, each reset alone in
-# four-state simulation, the clock-tree figures, and the floorplan, utilization
-# and aspect-ratio check. Every part runs, so one pass shows every miss.
+# Feed points of the sign-off's drop analysis, at the supply pins' outer ends.
+# The committed lists must equal those generated from the layouts.
+power-sources: $(FINAL)/lpc.gds $(ECO1)/lpc.gds scripts/power_sources.py
+	$(PYTHON) scripts/power_sources.py $(FINAL)/lpc.def signoff/lpc_sources.toml
+	$(PYTHON) scripts/power_sources.py $(ECO1)/lpc.def signoff/lpc_eco1_sources.toml
+
+check-power-sources: $(FINAL)/lpc.gds $(ECO1)/lpc.gds scripts/power_sources.py
+	@mkdir -p $(BUILD)/sources
+	$(PYTHON) scripts/power_sources.py $(FINAL)/lpc.def $(BUILD)/sources/lpc_sources.toml
+	$(PYTHON) scripts/power_sources.py $(ECO1)/lpc.def $(BUILD)/sources/lpc_eco1_sources.toml
+	status=0; for name in lpc_sources lpc_eco1_sources; do \
+		cmp -s $(BUILD)/sources/$$name.toml signoff/$$name.toml || { echo "signoff/$$name.toml is not the list of the current layout"; status=1; }; \
+	done; exit $$status
+
+# Every supply pin of the hand-off abstract open from both edges
+check-supply-pins: $(HANDOFF)/lpc.lef scripts/check_supply_pins.py
+	$(PYTHON_EXE) scripts/check_supply_pins.py $(HANDOFF)/lpc.lef $(TECH_LEF)
+
+# Full sign-off from the committed files: release 1.0 and its ECO, each with the
+# chip's feed points, then the project's own scripts on the release 1.1 layout:
+# the supply pins and feed points, the equivalence proof and the scan shift on
+# the final netlist, each reset alone in four-state simulation, the clock-tree
+# figures, and the floorplan, utilization and aspect-ratio check. Every part
+# runs, so one pass shows every miss.
 signoff: handoff check-floorplan
 	status=0; \
 	signoff run signoff/lpc.toml --out $(BUILD)/signoff || status=1; \
-	tools/equivalence.sh $(FINAL)/lpc.odb $(BUILD)/synth $(BUILD)/equivalence_final || status=1; \
-	tools/scan_shift.sh $(FINAL)/lpc.odb $(LOGS)/3_3_place_gp.log $(BUILD)/scan_shift || status=1; \
+	signoff run signoff/lpc_eco1.toml --out $(BUILD)/signoff_eco1 || status=1; \
+	$(MAKE) --no-print-directory check-supply-pins check-power-sources || status=1; \
+	tools/equivalence.sh $(LAYOUT)/lpc.odb $(BUILD)/synth $(BUILD)/equivalence_final || status=1; \
+	tools/scan_shift.sh $(LAYOUT)/lpc.odb $(LOGS)/3_3_place_gp.log $(BUILD)/scan_shift || status=1; \
 	tools/fourstate_resets.sh || status=1; \
-	$(MAKE) --no-print-directory ir-edge || status=1; \
 	exit $$status
 
-# The sign-off at the release bars, on the layout that make signoff built. Nothing
-# may be pending, and only the top-level testbench counts for the mutants.
+# The sign-off at the release bars, on the release 1.1 layout that make signoff
+# built. Nothing may be pending, and only the top-level testbench counts for the
+# mutants.
 release:
-	signoff run signoff/lpc.toml --release --out $(BUILD)/release
+	signoff run signoff/lpc_eco1.toml --release --out $(BUILD)/release
 
 clean:
 	rm -rf $(BUILD)

@@ -1,5 +1,6 @@
 # Abstract of the routed block and each mode's constraints as the timer reads
 # them with the trees built: LPC_ODB, LPC_LIBS, LPC_SPEF, LPC_SDC, LPC_MODE, LPC_OUT
+# and, for the abstract, LPC_LEF
 foreach lib $::env(LPC_LIBS) {
   read_liberty $lib
 }
@@ -12,6 +13,6 @@ set ::clock_tree_built 1
 read_sdc $::env(LPC_SDC)
 write_sdc $::env(LPC_OUT)/lpc_$::env(LPC_MODE).sdc
 
-if {$::env(LPC_MODE) eq "func"} {
-  write_abstract_lef -bloat_occupied_layers $::env(LPC_OUT)/lpc.lef
+if {[info exists ::env(LPC_LEF)]} {
+  write_abstract_lef -bloat_occupied_layers $::env(LPC_LEF)
 }
