@@ -383,3 +383,36 @@ Where accesses meet
      - the last value wins; STATUS.STOPPED follows the core
    * - two requests without waiting for reg_ack
      - the second is ignored and sets STATUS.OVERRUN
+
+
+Resets
+======
+
+The specification gives the effect of each domain's reset. This section states
+what that means at the pins in a few cases that tests need, and which outcomes
+it leaves open.
+
+The pass-through keeps passing data during an xfer reset, so xfer_out_data is
+the input of two clk_xfer cycles earlier in every cycle. xfer_out_ctrl reads 0
+from the moment rst_xfer_n falls or SOFT_RESET.XFER is set. The first control
+input that comes through again is the one sampled at the third clk_xfer edge
+after the release, two cycles later. SOFT_RESET.XFER cannot be held for less
+than two clk_reg cycles, because the write that clears it has to wait for the
+answer to the write that set it. Its minimum of four clk_xfer cycles therefore
+always passes with margin.
+
+A write to SOFT_RESET while a core access is open is an overrun like any other
+request. It is ignored, the access is answered as usual and STATUS.OVERRUN is
+set, so SOFT_RESET.CORE can never cut a core access from the port.
+
+A frame start that is still crossing into the core when a pixel reset begins
+may reach the core or be dropped in the realignment. If it arrives, the frame
+yields at most its line 0, flagged, and otherwise nothing. The frame start
+offered in the first cycle after the reset is taken either way.
+
+A pixel reset ends the frame in progress at once. The output lines that the cut
+frame still yields leave the east port without waiting for another frame start,
+also when clk_pix stops after the reset, each within the line time limit. The
+length of the realignment itself is not fixed. The core takes no FIFO entry
+while it lasts and the pixel side can write 16 entries meanwhile, so a longer
+realignment only delays these flagged lines by a few cycles.

@@ -3100,8 +3100,9 @@ module lpc_tb;
   endtask
 
   // rst_core_n in each core cycle of a register transfer, after odd and even counts,
-  // SOFT_RESET.CORE ahead of a load, then the reg, pix and ifm resets, by pin and for
-  // pix and ifm by SOFT_RESET too, swept across their own crossings
+  // SOFT_RESET.CORE ahead of a load, as an overrun and after a settings set, then the
+  // reg, pix, ifm and xfer resets, by pin and SOFT_RESET, swept across their own
+  // crossings
   task automatic test_reset_transfer();
     logic [31:0] value;
     logic [31:0] read_data;
@@ -3183,12 +3184,25 @@ module lpc_tb;
     // SOFT_RESET.CORE, then a load 0 to 6 clk_reg cycles after the bit clears
     for (int offset = 0; offset < 7; offset++)
       sweep_core_soft(offset);
+
+    // SOFT_RESET.CORE written 1 to 4 cycles into a core read and into a load
+    for (int kind = 0; kind < 2; kind++)
+      for (int offset = 1; offset < 5; offset++)
+        sweep_core_soft_overrun(kind, offset);
     table_whole_frame();
 
     // rst_reg_n across the same transfers
     for (int sweep_kind = 0; sweep_kind < 3; sweep_kind++)
       for (int offset = 0; offset < 10; offset++)
         sweep_reg_reset(sweep_kind, offset);
+
+    start_stage(line_time(128), 1.0);
+    sweep_core_soft_settings_all();
+
+    // RUN cleared during SOFT_RESET.CORE, then a frame start 10 to 190 ns after it
+    for (int offset = 0; offset < 10; offset++)
+      for (int extra = 0; extra < 2; extra++)
+        sweep_core_soft_run_clear(offset, extra[0]);
 
     reg_write_ok(REG_X0, 32'h0000_4000);
     set_run(1'b1);
@@ -3212,7 +3226,16 @@ module lpc_tb;
     // SOFT_RESET.IFM set 0 to 120 ns after a sample's clk_ifm edge, in 10 ns steps
     for (int offset = 0; offset < 12; offset++)
       sweep_ifm_reset(128, 4, offset, 1'b1);
+    scene_ifm_kept(128, 4);
 
+    // the last pixel of a frame withheld, then a pixel reset
+    scene_pix_last_pixel(128, 4, 1'b0);
+    scene_pix_last_pixel(128, 4, 1'b1);
+    scene_pix_reset_idle(128, 4);
+
+    sweep_pix_frame_starts();
+
+    scene_xfer_sweeps(128, 4);
     normal_frame(128, 4);
     closing_checks();
   endtask
@@ -3498,6 +3521,434 @@ module lpc_tb;
     while (pix_frame_active >= 0)
       @(posedge clk_pix);
     pix_wait(40);
+  endtask
+
+  // CONTROL.RUN = 1 sent as a settings set, then SOFT_RESET.CORE for two clk_reg
+  // cycles, set the given number of cycles after the write's answer. The port must
+  // send the set again after the reset, so the next frame is produced whole with the
+  // X0 written before it.
+  int settings_reset_offsets[int];
+
+  task automatic sweep_core_soft_settings(int offset);
+    longint sent_edge;
+    int first;
+    reg_write_ok(REG_X0, 32'h0000_4000 + 32'(offset << 13));
+    settle_settings();
+    @(posedge clk_reg);
+    reg_write_ok(REG_CONTROL, 32'h1);
+    sent_edge = edge_count;
+    repeat (offset)
+      @(posedge clk_reg);
+    core_reset_begins(1'b1);
+    core_soft_window = 1'b1;
+    reg_write_ok(REG_SOFT_RESET, 32'h1);
+    settings_reset_offsets[int'(edge_count - sent_edge)] = 1;
+    reg_write_ok(REG_SOFT_RESET, 32'h0);
+    settle_settings();
+    core_in_reset = 1'b0;
+    core_release_edge = edge_count;
+    repeat (10)
+      @(posedge clk_core);
+    core_soft_window = 1'b0;
+    first = out_lines.size();
+    normal_frame(128, 4);
+    drain(200, 20000);
+    if (out_lines.size() - first != 4)
+      fail($sformatf("%0d output lines of the frame after SOFT_RESET.CORE met a settings set (offset %0d), expected 4",
+                     out_lines.size() - first, offset));
+    set_run(1'b0);
+  endtask
+
+  // 0 to 6 clk_reg cycles, twice, at whatever core phases the runs reach
+  task automatic sweep_core_soft_settings_all();
+    string offsets;
+    for (int round = 0; round < 2; round++)
+      for (int offset = 0; offset < 7; offset++)
+        sweep_core_soft_settings(offset);
+    offsets = "";
+    foreach (settings_reset_offsets[edges])
+      offsets = {offsets, $sformatf(" %0d", edges)};
+    note($sformatf("SOFT_RESET.CORE written%s core cycles after a settings set", offsets));
+  endtask
+
+  // RUN = 0 written while SOFT_RESET.CORE holds the core, after a set with RUN = 1,
+  // and a frame start offered 10 + 20 * offset ns after the bit clears. The core
+  // holds RUN = 0 from the reset on, so the frame must be discarded. The extra set
+  // flips the port's settings toggle, so both of its levels meet the reset.
+  task automatic sweep_core_soft_run_clear(int offset, bit extra_set);
+    frame_record frame;
+    realtime clear_edge;
+    set_run(1'b1);
+    if (extra_set) begin
+      reg_write_ok(REG_MAX_AGE, shadow[REG_MAX_AGE]);
+      settle_settings();
+    end
+    frame = new_frame(128, 4);
+    if (verbose)
+      note($sformatf("core soft reset clearing RUN, offset %0d, frame %0d", offset, frame.number));
+    @(posedge clk_reg);
+    core_reset_begins(1'b1);
+    core_soft_window = 1'b1;
+    reg_write_ok(REG_SOFT_RESET, 32'h1);
+    reg_write_ok(REG_CONTROL, 32'h0);
+    clear_edge = $realtime + REG_PERIOD;
+    fork
+      reg_write_ok(REG_SOFT_RESET, 32'h0);
+      begin
+        #(clear_edge + 10.0 + 20.0 * real'(offset) - PIX_PERIOD - $realtime);
+        @(posedge clk_pix);
+        send_frame_part(frame, 0, 16);
+      end
+    join
+    settle_settings();
+    core_in_reset = 1'b0;
+    core_release_edge = edge_count;
+    repeat (10)
+      @(posedge clk_core);
+    core_soft_window = 1'b0;
+    frame.accepted = ANSWER_NO;
+  endtask
+
+  // SOFT_RESET.CORE written while a core read or load is still open is an overrun.
+  // It is ignored, the access is answered as usual and STATUS.OVERRUN is set.
+  task automatic sweep_core_soft_overrun(int kind, int offset);
+    logic [31:0] read_data;
+    logic [31:0] status;
+    bit refused;
+    int latency;
+    if (kind == 1)
+      reg_write_ok(REG_COEF_INDEX, 32'(offset));
+    @(posedge clk_reg);
+    fork
+      if (kind == 0)
+        reg_access(1'b0, REG_LINES_DONE, '0, read_data, refused, latency);
+      else
+        reg_access(1'b1, REG_COEF_DATA, table_words[offset], read_data, refused, latency);
+      begin
+        @(posedge clk_reg);
+        repeat (offset - 1)
+          @(posedge clk_reg);
+        #(INPUT_DELAY + 0.5);
+        reg_req = 1'b1;
+        reg_write = 1'b1;
+        reg_addr = REG_SOFT_RESET;
+        reg_wdata = 32'h1;
+        @(posedge clk_reg);
+        #(INPUT_DELAY);
+        reg_req = 1'b0;
+      end
+    join
+    if (latency <= offset)
+      fail($sformatf("the core access was answered after %0d cycles, before the overrun at %0d", latency, offset));
+    if (refused)
+      fail($sformatf("a core access with SOFT_RESET.CORE written %0d cycles into it was refused", offset));
+    else if (kind == 1)
+      shadow_write(REG_COEF_DATA, table_words[offset]);
+    if (kind == 0 && !refused && read_data != 32'(done_in_epoch))
+      fail($sformatf("LINES_DONE read %0d with an overrun, expected %0d", read_data, done_in_epoch));
+    expect_value(REG_SOFT_RESET, 32'h0);
+    read_status(status);
+    if (!status[6] || status[1])
+      fail($sformatf("STATUS is %h after SOFT_RESET.CORE as an overrun, expected OVERRUN alone", status));
+    reg_write_ok(REG_STATUS, 32'h40);
+    read_status(status);
+    if (status[6])
+      fail("STATUS.OVERRUN did not clear");
+    expect_value(REG_LINES_DONE, 32'(done_in_epoch));
+  endtask
+
+  // a frame up to, but not including, one pixel
+  task automatic send_frame_part(frame_record frame, int stop_line, int stop_column);
+    pix_frame_active = frame.number;
+    for (int line = 0; line <= stop_line; line++) begin
+      if (line > 0)
+        pix_wait(line_gap);
+      pix_line_active = line;
+      for (int column = 0; column < (line == stop_line ? stop_column : frame.line_pixels); column++) begin
+        #(INPUT_DELAY);
+        pix_column_active = column;
+        pix_valid = 1'b1;
+        pix_line_start = column == 0;
+        pix_frame_start = column == 0 && line == 0;
+        pix_data = frame.pixels[line * frame.line_pixels + column];
+        drive_line = frame.lines[line];
+        drive_column = column;
+        drive_frame_start = column == 0 && line == 0;
+        if (column == 0)
+          frame.lines_sent = line + 1;
+        @(posedge clk_pix);
+      end
+    end
+    pix_idle();
+    pix_line_active = -1;
+    pix_column_active = -1;
+    pix_frame_active = -1;
+  endtask
+
+  // A frame that lacks only its last pixel when rst_pix_n falls, well after the
+  // other pixels have crossed. The last line is cut, so it is damaged and every
+  // output line that reads it is flagged.
+  task automatic scene_pix_last_pixel(int line_pixels, int frame_lines, bit by_register);
+    frame_record cut_frame;
+    cut_frame = new_frame(line_pixels, frame_lines);
+    if (verbose)
+      note($sformatf("pixel reset before the last pixel of frame %0d", cut_frame.number));
+    @(posedge clk_pix);
+    send_frame_part(cut_frame, frame_lines - 1, line_pixels - 1);
+    pix_wait(8);
+    if (by_register) begin
+      soft_sweep_pulse("pix", 2, reg_edge_after($realtime + 50.0));
+      wait (!pix_in_reset);
+      pix_abort = 1'b0;
+    end else begin
+      pulse_pin("pix", 4);
+    end
+    normal_frame(line_pixels, frame_lines);
+  endtask
+
+  // rst_pix_n for four cycles, asserted from one core period before the clk_pix edge
+  // that samples a frame start to seven after it, across the crossing of its pointer
+  // and line-start toggle, or SOFT_RESET.PIX set 10 * offset to 10 * offset + 10 ns
+  // after that edge. A frame start follows in the first cycle after the reset.
+  int cut_frame_outcomes[int];
+
+  task automatic sweep_pix_frame_start(int line_pixels, int frame_lines, int offset, bit by_register);
+    frame_record cut_frame;
+    frame_record next_frame;
+    realtime start_edge;
+    realtime set_edge;
+    int tries;
+    int first;
+    int starts;
+    first = out_lines.size();
+    cut_frame = new_frame(line_pixels, frame_lines);
+    if (verbose)
+      note($sformatf("pixel reset across the start of frame %0d, offset %0d, soft %0d", cut_frame.number, offset,
+                     by_register));
+    tries = 0;
+    do begin
+      @(posedge clk_pix);
+      start_edge = $realtime + 4.0 * PIX_PERIOD;
+      set_edge = reg_edge_after(start_edge + 10.0 * real'(offset));
+      tries++;
+    end while (by_register && tries < 64 && set_edge - start_edge >= 10.0 * real'(offset + 1));
+    if (by_register && tries >= 64)
+      fail($sformatf("no clk_reg phase for frame-start soft reset offset %0d", offset));
+    if (by_register)
+      fork
+        soft_sweep_pulse("pix", 2, set_edge);
+      join_none
+    repeat (3)
+      @(posedge clk_pix);
+    fork
+      send_frame(cut_frame);
+    join_none
+    if (by_register) begin
+      wait (pix_in_reset);
+      wait (!pix_in_reset);
+    end else begin
+      #(PIX_PERIOD + real'(offset) * core_period + 0.5);
+      pix_abort = 1'b1;
+      assert_pin("pix");
+      repeat (4)
+        @(posedge clk_pix);
+      #(PIX_PERIOD * 0.3);
+      release_pin("pix");
+      repeat (2)
+        @(posedge clk_pix);
+    end
+    while (pix_frame_active >= 0)
+      @(posedge clk_pix);
+    pix_abort = 1'b0;
+    next_frame = new_frame(line_pixels, frame_lines);
+    send_frame(next_frame);
+    pix_wait(40);
+
+    // Whether the cut frame's start crossed before the realignment is free. If the
+    // east port shows one frame start, the cut frame was dropped whole.
+    drain(200, 20000);
+    starts = 0;
+    for (int i = first; i < out_lines.size(); i++)
+      if (out_lines[i].frame_start)
+        starts++;
+    if (starts == 1)
+      cut_frame.accepted = ANSWER_NO;
+    cut_frame_outcomes[starts]++;
+  endtask
+
+  // rst_pix_n in line 2 of a frame, and then clk_pix stops. The reset ends the frame,
+  // so its lines 0 to 2 must leave the east port, flagged, within the line time limit
+  // of each while clk_pix stays stopped.
+  task automatic scene_pix_reset_idle(int line_pixels, int frame_lines);
+    frame_record cut_frame;
+    int first;
+    int waited;
+    drain(200, 20000);
+    first = out_lines.size();
+    cut_frame = new_frame(line_pixels, frame_lines);
+    @(posedge clk_pix);
+    fork
+      send_frame(cut_frame);
+    join_none
+    wait_for_pixel(cut_frame, 2, line_pixels / 2);
+    pix_abort = 1'b1;
+    pulse_pin("pix", 4);
+    while (pix_frame_active >= 0)
+      @(posedge clk_pix);
+    pix_abort = 1'b0;
+    pix_clock_holds++;
+    waited = 0;
+    while (out_lines.size() - first < 3 && waited < 3 * 1100 + 200) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (out_lines.size() - first != 3)
+      fail($sformatf("%0d output lines of a frame cut by a pixel reset left while clk_pix was stopped, expected 3",
+                     out_lines.size() - first));
+    else
+      note($sformatf("a frame cut by a pixel reset left the east port %0d cycles after the reset", waited));
+    pix_clock_holds--;
+    normal_frame(line_pixels, frame_lines);
+  endtask
+
+  // rst_pix_n and SOFT_RESET.PIX across the crossing of a frame start
+  task automatic sweep_pix_frame_starts();
+    for (int by_register = 0; by_register < 2; by_register++)
+      for (int offset = -1; offset < 8; offset++)
+        sweep_pix_frame_start(128, 4, offset, by_register[0]);
+    note($sformatf("pixel resets across a frame start: %0d cut frames dropped whole, %0d produced",
+                   cut_frame_outcomes.exists(1) ? cut_frame_outcomes[1] : 0,
+                   cut_frame_outcomes.exists(2) ? cut_frame_outcomes[2] : 0));
+  endtask
+
+  // rst_ifm_n or SOFT_RESET.IFM in each line but the last, with no sample in flight
+  // and none offered until the next line start, which must take the newest sample
+  // from before the reset
+  task automatic scene_ifm_kept(int line_pixels, int frame_lines);
+    frame_record frame;
+    frame = new_frame(line_pixels, frame_lines);
+    if (verbose)
+      note($sformatf("interferometer resets keeping the newest sample, frame %0d", frame.number));
+    @(posedge clk_pix);
+    fork
+      send_frame(frame);
+    join_none
+    for (int line = 0; line < frame_lines - 1; line++) begin
+      wait_for_pixel(frame, line, line_pixels / 4);
+      ifm_quiet = 1'b1;
+      repeat (3)
+        @(posedge clk_ifm);
+      if (line % 2 == 0) begin
+        pulse_pin("ifm", 4);
+      end else begin
+        soft_sweep_pulse("ifm", 5, reg_edge_after($realtime + 50.0));
+        wait (!ifm_in_reset);
+      end
+      wait_for_pixel(frame, line + 1, 2);
+      repeat (4)
+        @(posedge clk_ifm);
+      ifm_quiet = 1'b0;
+    end
+    while (pix_frame_active >= 0)
+      @(posedge clk_pix);
+    pix_wait(40);
+  endtask
+
+  // Exact pass-through check around xfer resets. A stage captures at an edge only
+  // once the synchronized reset has been high since the edge before, and the control
+  // bits read 0 until both stages have captured again. Data is never reset.
+  bit xfer_exact = 1'b0;
+  bit xfer_reset_level = 1'b0;
+  int xfer_free_edges = 2;
+  int xfer_captures = 2;
+  int xfer_exact_edges = 0;
+  logic [135:0] xfer_exact_history[2] = '{'0, '0};
+
+  always @(posedge clk_xfer) begin : xfer_exact_check
+    if (xfer_exact) begin
+      xfer_exact_edges++;
+      if (xfer_out_data !== xfer_exact_history[1][127:0])
+        fail($sformatf("xfer_out_data is %h around an xfer reset, expected %h", xfer_out_data,
+                       xfer_exact_history[1][127:0]));
+      if (xfer_out_ctrl !== (xfer_captures >= 2 ? xfer_exact_history[1][135:128] : 8'd0))
+        fail($sformatf("xfer_out_ctrl is %h around an xfer reset, expected %h after %0d captures", xfer_out_ctrl,
+                       xfer_captures >= 2 ? xfer_exact_history[1][135:128] : 8'd0, xfer_captures));
+    end
+    xfer_exact_history[1] = xfer_exact_history[0];
+    xfer_exact_history[0] = {xfer_in_ctrl, xfer_in_data};
+    if (xfer_reset_level) begin
+      xfer_free_edges = 0;
+      xfer_captures = 0;
+    end else begin
+      xfer_captures = xfer_free_edges < 2 ? 0 : xfer_captures < 2 ? xfer_captures + 1 : 2;
+      if (xfer_free_edges < 2)
+        xfer_free_edges++;
+    end
+  end
+
+  function automatic void xfer_reset_enters();
+    xfer_reset_level = 1'b1;
+    xfer_captures = 0;
+  endfunction
+
+  // rst_xfer_n held across exactly four clk_xfer edges, asserted and released
+  // 0.5 + offset ns after an edge
+  task automatic sweep_xfer_reset(int offset);
+    @(posedge clk_xfer);
+    #(0.5 + real'(offset));
+    assert_pin("xfer");
+    xfer_reset_enters();
+    repeat (4)
+      @(posedge clk_xfer);
+    #(0.5 + real'(offset));
+    release_pin("xfer");
+    xfer_reset_level = 1'b0;
+    repeat (6)
+      @(posedge clk_xfer);
+  endtask
+
+  // SOFT_RESET.XFER for the given clk_reg cycles. Every clk_reg edge falls 1 ns
+  // before a clk_xfer edge in this bench, so the soft reset has one phase.
+  task automatic sweep_xfer_soft(int hold);
+    @(posedge clk_reg);
+    fork
+      begin
+        reg_write_ok(REG_SOFT_RESET, 32'h8);
+        repeat (hold - 2)
+          @(posedge clk_reg);
+        reg_write_ok(REG_SOFT_RESET, 32'h0);
+      end
+      begin
+        @(posedge clk_reg);
+        xfer_reset_enters();
+        xfer_window = 1'b1;
+        xfer_window_edges = 1000000;
+        repeat (hold)
+          @(posedge clk_reg);
+        xfer_reset_level = 1'b0;
+        xfer_window_edges = 6;
+      end
+    join
+    wait_status(32'h10, 32'h0, 50, "STATUS.XFER_RESET low");
+    repeat (6)
+      @(posedge clk_xfer);
+  endtask
+
+  // the xfer sweeps while a frame passes through the rest of the block
+  task automatic scene_xfer_sweeps(int line_pixels, int frame_lines);
+    @(posedge clk_xfer);
+    xfer_exact = 1'b1;
+    fork
+      normal_frame(line_pixels, frame_lines);
+      begin
+        for (int offset = 0; offset < 10; offset++)
+          sweep_xfer_reset(offset);
+        sweep_xfer_soft(2);
+        sweep_xfer_soft(3);
+      end
+    join
+    xfer_exact = 1'b0;
+    note($sformatf("pass-through checked exactly at %0d clk_xfer edges around 12 xfer resets", xfer_exact_edges));
   endtask
 
   // directed scenes: surplus pixels, a held output line, every bank taken, RUN cleared
