@@ -1,6 +1,7 @@
 #!/bin/bash
 # Four-state Poppy runs of each domain's reset alone in mid-traffic, of the resets
-# swept across transfers and of the minimum-length resets.
+# swept across transfers, of the minimum-length resets and of the sign-off's run of
+# every reset in mid-traffic.
 #
 # The testbench fails a run when any output of the block goes unknown after the
 # first reset (out_data only on unflagged lines). The dump of each run is then read
@@ -158,7 +159,8 @@ runs=(
   "ifm|+test=reset_alone +domain=ifm +seed=$seed|ifm"
   "reg|+test=reset_alone +domain=reg +seed=$seed|reg"
   "xfer|+test=reset_alone +domain=xfer +seed=$seed|xfer"
-  "transfer|+test=reset_transfer +seed=11|core,reg,pix,ifm"
+  "transfer|+test=reset_transfer +seed=11|core,reg,pix,ifm,xfer"
+  "resets|+test=resets +seed=5|core,pix,ifm,reg,xfer"
   "short|+test=reset_short +seed=7|core,pix,ifm,reg,xfer"
 )
 
