@@ -4,7 +4,8 @@ Stop and restart, and resets
 
 These are the runs behind the README's section on stop and restart. Each comes
 from the top-level testbench as the sign-off runs it (Verilator) or from
-tools/fourstate_resets.sh (four-state), on the RTL of commit ec14780.
+tools/fourstate_resets.sh (four-state). The stops ran on the RTL of commit ec14780
+and the reset sweeps on the same RTL with the testbench of commit 529e24e.
 
 Stops
 =====
@@ -131,8 +132,9 @@ Resets
 A reset pin must be held for at least four cycles of its own clock: 48.5 ns on
 clk_core, 60.6 ns on clk_pix, 200 ns on clk_ifm, 160 ns on clk_reg and 40 ns on
 clk_xfer. A SOFT_RESET bit must cover four cycles of the domain's clock, which is
-five clk_reg cycles for clk_ifm and two for the core and the pixel side. Every
-sweep below holds the reset for exactly that minimum.
+five clk_reg cycles for clk_ifm, two for the core and the pixel side, and two for
+clk_xfer, because the port cannot hold the bit for less. Every sweep below holds
+the reset for exactly that minimum.
 
 .. list-table:: Reset runs
    :header-rows: 1
@@ -149,21 +151,30 @@ sweep below holds the reset for exactly that minimum.
      - pin at 44 core-cycle offsets of a core read, a coefficient load and a
        settings set, after odd and even counts (88 cases), then a frame that
        reads every coefficient phase; soft, with a load 0 to 6 clk_reg cycles
-       after the bit clears (7 cases)
+       after the bit clears (7 cases); soft 0 to 6 clk_reg cycles after a
+       settings set with RUN = 1, twice, each followed by a whole frame (14
+       cases, 7 to 27 core cycles after the set); soft with RUN cleared during
+       the reset and a frame start 10 to 190 ns after it, at both levels of the
+       settings toggle (20 cases); SOFT_RESET written 1 to 4 cycles into a core
+       read and a load (8 cases)
      - 0 of 669 signals went unknown
    * - pix
      - pin 5 and 4 cycles; soft 2 clk_reg cycles; a frame start in the first
-       cycle after
+       cycle after; pin in line 2 with clk_pix stopped after it
      - pin at 0 to 5 core periods after a pixel edge (6 cases); soft at 0 to
-       70 ns after a pixel edge in 10 ns steps (7 cases); a frame start in the
-       first cycle after each
+       70 ns after a pixel edge in 10 ns steps (7 cases); pin from one core
+       period before to seven after the edge that samples a frame start (9
+       cases); soft from 10 ns before to 80 ns after it in 10 ns steps (9
+       cases); a frame start in the first cycle after each; pin and soft with
+       only the frame's last pixel withheld (2 cases)
      - 0 of 669
    * - ifm
      - pin 5 and 4 cycles; soft 5 clk_reg cycles; a sample in the first cycle
        after
      - pin at 0 to 8 core edges after a sample's clk_ifm edge (9 cases); soft at
        0 to 120 ns after it in 10 ns steps (12 cases); samples offered during the
-       reset and one in the first cycle after each
+       reset and one in the first cycle after each; pin and soft in three lines
+       of a frame with no sample until the next line start (3 cases)
      - 0 of 669
    * - reg
      - pin 5 and 4 cycles with a core read open; an ID read in the first cycle
@@ -174,17 +185,21 @@ sweep below holds the reset for exactly that minimum.
    * - xfer
      - pin 5 and 4 cycles; soft 3 clk_reg cycles; data in every cycle, checked
        exactly from the fifth edge after release
-     - not run
+     - pin asserted and released 0.5 to 9.5 ns after a clk_xfer edge in 1 ns
+       steps (10 cases); soft for 2 and 3 clk_reg cycles (2 cases); new data and
+       control in every cycle, both checked exactly at every edge, while a frame
+       passes through the rest of the block
      - 0 of 669
 
 All crossing sweeps are in ``test=reset_transfer`` (seed 11). All five pins are
 also asserted together for the minimum four cycles at the start of reset_short,
 from a random start state (seed 7, ``+verilator+rand+reset+2``) and from all ones
-(seed 9), and once more in the middle of that run. Every reset run passes. In
-resets and reset_short three unflagged lines each are not compared. Five of the
-six are the first line of a frame whose stamps fall near a reset, so the model
-cannot predict their filter result, and one in resets is cut when the register
-reset clears RUN.
+(seed 9), and once more in the middle of that run. Every reset run passes, in two
+states and in four, and test=resets (seed 5) now runs in four states as well (0
+of 671 signals went unknown). In resets and reset_short three unflagged lines each
+are not compared. Five of the six are the first line of a frame whose stamps fall
+near a reset, so the model cannot predict their filter result, and one in resets
+is cut when the register reset clears RUN.
 
 In reset_transfer, 14 of the 88 core accesses that a core reset meets end with
 reg_error and the rest are answered once with fresh data. Each coefficient load in
@@ -193,44 +208,120 @@ the cut load landed or not. A frame of 256-pixel lines at pitch 1 + 1/256 is the
 sent before any later load, and every line reads each of the 256 phases once. A
 load ends with reg_error at once in the first two cycles after SOFT_RESET.CORE
 clears, while the port confirms the core reset, and is written from the third on.
+A write to SOFT_RESET while a core access is open is ignored as an overrun, the
+access is answered with fresh data and STATUS.OVERRUN is set. After SOFT_RESET.CORE
+meets a settings set, the port sends the set again and the next frame comes out
+whole with the X0 of that set. When RUN is cleared during SOFT_RESET.CORE, the
+frame start offered after the reset is dropped in all 20 cases.
+
 Every register reset is followed by a correct ID read in its first cycle. A pixel
 reset cuts its frame, and the frame start offered in the first cycle after it is
-taken. An interferometer reset drops the samples offered during it, and the next
-line start takes the sample offered in the first cycle after it. A sample still
-crossing when the reset begins may be realigned away, so the bench treats it as
-uncertain. The run compares 122 of 174 lines bit for bit (39 flagged, 13 skipped),
-and takes 1.2 of the 8.1 seconds of RTL simulation that all runs need.
+taken. Of the 18 frame starts that a pixel reset meets while they cross, 11 are
+dropped whole and 7 reach the core and give a flagged line 0, both of which the
+interface description allows. A frame cut by a pixel reset in its line 2 gives its
+three lines while clk_pix is stopped, the last 402 cycles after the reset. A frame
+that lacks only its last pixel at the reset has that line flagged as damaged. An
+interferometer reset drops the samples offered during it, and the next line start
+takes the sample offered in the first cycle after it, or the newest sample from
+before the reset when none follows. A sample still crossing when the reset begins
+may be realigned away, so the bench treats it as uncertain. The pass-through is
+checked exactly at 970 clk_xfer edges around its 12 resets. The run compares 248
+of 340 lines bit for bit (55 flagged, 13 skipped, 24 unchecked) and takes 1.7 of
+the 7.9 seconds of RTL simulation that all runs need.
 
-Each sweep was seen to fail on a copy of the RTL with one fault:
+Each sweep was seen to fail on a copy of the RTL with one fault, in
+``test=reset_transfer`` (seed 11) with the current testbench, run in the
+simulator in four states. The first six rows come from the earlier record and
+still fail.
 
 .. list-table:: Faults that the reset sweeps catch
    :header-rows: 1
-   :widths: 50 50
+   :widths: 34 22 44
 
    * - Fault
-     - Failure in reset_transfer
+     - Caught by
+     - Failure
    * - coef_write in lpc_reg_core without reset
+     - core pin sweep, check frame
      - every line of the check frame has a pixel of phase 0 reading 0000
    * - the core-in-reset term left out of the port's refusal
+     - load after SOFT_RESET.CORE
      - a load right after SOFT_RESET.CORE is refused after 2 cycles, not at once
    * - SOFT_RESET.PIX taken through one more clk_pix flop
+     - pixel soft sweeps, also across a frame start
      - the cut frames go on past the reset, with lines that were never sent and
-       wrong pixels (326 errors)
+       wrong pixels (532 errors)
    * - a third release stage on the clk_ifm reset synchronizer
-     - lines 2 and 3 of the pin sweep's frames, which follow the sample offered
-       after the reset, differ from the model in every pixel
+     - interferometer pin sweep
+     - lines 2 and 3 of the sweep's frames, which follow the sample offered after
+       the reset, differ from the model in every pixel
    * - SOFT_RESET.IFM taken through one more clk_ifm flop
+     - interferometer soft sweep
      - the same in the soft sweep's frames
    * - the ifm FIFO's read-pointer view loaded unknown on its reset
+     - four-state runs, also test=resets
      - the four-state run fails, and 3 signals go unknown
+   * - a held-in-reset level of four stages instead of two from the sample side to
+       the core (ifm FIFO)
+     - interferometer resets with no later sample
+     - the core takes a stale FIFO entry as its newest sample, and lines 1 to 3 of
+       the frame differ from the model in 128, 126 and 122 pixels
+   * - the register toggle receiver ignoring its realign
+     - RUN cleared during SOFT_RESET.CORE
+     - the core applies the last set, with RUN = 1, again after the reset, takes 8
+       of the 20 frame starts offered after it and sends their line 0 cut and
+       flagged (781 errors)
+   * - the pixel FIFO's realign level to the intake tied low
+     - pixel reset with clk_pix stopped after it
+     - 0 of the 3 lines of the cut frame leave the east port in 3,500 cycles,
+       against 402 cycles without the fault
+   * - the pixel FIFO's read pointer not realigned to 0
+     - every pixel sweep, also before these sweeps were added
+     - cut frames continue with stale entries (648 errors)
+   * - a line cut by a pixel reset not marked damaged
+     - last pixel withheld, and clk_pix stopped after the reset
+     - output line 1 of both frames without their last pixel and line 0 of the
+       frame cut before the clock stop come out unflagged (11 errors)
+   * - a third release stage on the clk_pix reset synchronizer
+     - pixel pin sweep across a frame start
+     - the frame start offered in the first cycle after the reset is lost (389
+       errors)
+   * - a third release stage on the clk_xfer reset synchronizer
+     - xfer pin and soft sweeps
+     - xfer_out_ctrl stays 0 one edge too long after each of the 12 resets
+   * - the pass-through data cleared by the xfer reset
+     - xfer pin and soft sweeps
+     - xfer_out_data reads 0 during the resets (108 errors)
+   * - a register request taken while a core access is open
+     - SOFT_RESET written during a core access
+     - SOFT_RESET.CORE takes effect, the access ends with reg_error and a second
+       reg_ack comes without a request (58 errors)
+   * - the settings not sent again after a core reset
+     - SOFT_RESET.CORE after a settings set
+     - the frame after each of the 14 cases gives no output line
 
-A held-in-reset level that takes four stages instead of two, in either FIFO,
-changed no result in reset_transfer.
+Three faults change no output that the specification fixes, so no test catches
+them:
+
+* A held-in-reset level of four stages instead of two from the pixel side to the
+  core. The core pops one stale entry in the extra cycle, but the intake sees the
+  realign level one cycle later and drops it. The east port shows the same lines,
+  and the flagged lines of two cut frames leave 2 cycles later. The interface
+  description states that the length of this realignment is free.
+* The same level from the core to the source side at four stages, in either
+  FIFO. In the pixel FIFO the pixel side sees the FIFO as full for two more
+  clk_pix cycles after a core reset, which can only cost a frame start during or
+  just after that reset, an outcome that the interface description leaves free.
+  In the interferometer FIFO it has no effect, because the sample side stops
+  using its view of the read pointer once its realignment has ended.
+* access_done without its state guard. Both toggle receivers ignore every
+  change while either side is in reset, and the core answers only accesses that
+  were sent, so no answer arrives outside a flight.
 
 The four-state column comes from tools/fourstate_resets.sh, which runs
-``test=reset_alone`` for each domain, ``test=reset_transfer`` (seed 11) and
-``test=reset_short`` (seed 7) in the simulator, seven runs in about 30 seconds. The
-bench fails on an unknown out_valid, reg_ack, reg_error, reg_rdata or xfer_out_*,
+``test=reset_alone`` for each domain, ``test=reset_transfer`` (seed 11),
+``test=reset_short`` (seed 7) and ``test=resets`` (seed 5) in the simulator, eight
+runs in about 52 seconds. The bench fails on an unknown out_valid, reg_ack, reg_error, reg_rdata or xfer_out_*,
 on unknown out_* controls with out_valid, and on unknown out_data on an unflagged
 line. The script then reads the dump and fails if any signal of the block, in any
 domain, that has been known goes unknown after the first reset of the run begins.
@@ -241,16 +332,15 @@ traffic, so it leaves out the eight nets that the runs of one domain alone liste
 
 Not run:
 
-* a reset of clk_xfer, by pin or SOFT_RESET, swept across the cycles of a transfer,
-  and the xfer soft reset at the single clk_reg cycle that its minimum allows (the
-  port cannot write the bit for less than two)
-* SOFT_RESET.CORE across an open core access, which the port cannot reach because
-  the processor waits for reg_ack, and SOFT_RESET.CORE across a settings set in
-  flight
-* a pixel reset, by pin or SOFT_RESET, across the crossing of a frame start itself
-  (the sweeps cut a pixel in mid-line, then offer a frame start)
+* SOFT_RESET.XFER for one clk_reg cycle, which the port cannot write, because the
+  write that clears the bit must wait for the answer to the write that set it
+* SOFT_RESET.XFER at more than one phase of clk_xfer, because every clk_reg edge of
+  the bench falls 1.0 ns before a clk_xfer edge
+* SOFT_RESET.CORE across an open core access, which the port cannot reach, since
+  the write is an overrun and is ignored (the 8 overrun cases stand in for it)
+* SOFT_RESET.CORE at every core-cycle offset from a settings set, since the
+  offsets are those that the clock phases reach (7 distinct offsets in 14 cases)
 * soft resets at steps finer than 10 ns, and any sweep with a second seed
-* test=resets (seed 5) in four-state simulation
 
 Verilator runs in two states, so the unknown checks of the bench act only in the
 four-state runs.
