@@ -6,10 +6,11 @@ The corrector is a hard sky130hd block of 2090 x 2926 um. It sits between the
 detector front end on its west side and the defect detector on its east side, and
 the statistics bus passes through it from north to south. Signals use met1 to
 met4, and the power grid ends in met5 straps, which are the block's supply pins.
-Every figure on this page comes from the layout that make signoff built from
-commit eafcef8 and from the sign-off run on that layout (the third full
-sign-off in the run records). The run or report that gave each figure is named
-beside it.
+The views are those of release 1.1: the release 1.0 layout, which make signoff
+builds from the RTL of commit eafcef8, with its supply straps carried to the die
+edges by a change on met5 alone (runs/eco1_supply_pins.rst). Timing, pins and
+cells are those of release 1.0. Every figure on this page names the run or report
+that gave it.
 
 
 Hand-off views
@@ -29,14 +30,15 @@ the block's repository under runs/.
      - the routed block with its metal fill in the top cell, the kit's SRAM
        layouts merged, and the pin shapes also drawn as metal so that a wire
        from the chip ends on metal
-     - the final layout
+     - the release 1.1 layout
    * - lpc.lef
-     - outline, signal pins, the vccd1 and vssd1 straps, and an obstruction over
-       the whole outline on every layer up to met5
-     - the final layout
+     - outline, signal pins, the vccd1 and vssd1 straps, an obstruction over the
+       whole outline on every layer up to met4, and on met5 everywhere but over
+       the supply pins
+     - the release 1.1 layout
    * - lpc.v
      - final netlist of the routed block, scan chains stitched
-     - the final layout
+     - the release 1.1 layout (the release 1.0 netlist)
    * - lpc_ss_100C_1v60.lib, lpc_tt_025C_1v80.lib, lpc_ff_n40C_1v95.lib
      - extracted timing model of the functional mode
      - one corner each, with the SRAMs' typical view at all three
@@ -145,88 +147,81 @@ Power
 
 vccd1 and vssd1 are the only supply pins. The grid has met1 rails under the cells,
 met4 straps running north to south and met5 straps running west to east, both at
-a 150 um pitch and 1.6 um wide, and the met5 straps are the pins. They run across
-the core from x = 5.06 to 2084.72 um, and each strap ends 5.06 um inside the west
-edge and 5.28 um inside the east edge.
-
-met5 is the kit's top metal, and the LEF obstructs it over the whole outline. The
-chip therefore cannot drop onto the straps from above. It joins them only at
-their ends, with met5 wires that run in from the west and east edges to the strap
-ends. The obstruction also covers the 5 um between the outline and the strap ends,
-which the chip's wires must cross.
+a 150 um pitch and 1.6 um wide. Each full met5 strap runs from the west to the
+east die edge (x = 0 to 2090 um) and is one pin shape.
 
 .. list-table:: Supply pins (hand-off LEF)
    :header-rows: 1
    :widths: 12 44 44
 
    * - Net
-     - Straps from edge to edge
-     - Other pin shapes
+     - Pin shapes, each from the west to the east edge
+     - met5 wires that are not pins
    * - vccd1
      - 19, lower edges from y = 117.14 to 2817.14 um at a 150 um pitch
-     - one from the west edge to x = 1918.36 at y = 647.33, which has a west end
-       only
+     - one at y = 647.33 um from x = 5.06 to 1918.36 um
    * - vssd1
      - 20, lower edges from y = 42.14 to 2892.14 um at a 150 um pitch
-     - two at y = 1143.30 that reach neither edge
+     - two at y = 1143.30 um, from x = 41.76 to 643.36 and from 1091.76 to
+       1993.36 um
 
-vccd1 thus has 20 ends on the west edge and 19 on the east edge, and vssd1 has 20
-on each. Note that the short vccd1 strap at y = 647.33 lies 3.6 um above the
-vssd1 strap at y = 642.14. The chip's wires to those two ends must keep the met5
-spacing.
+met5 is the kit's top metal, so the chip joins the pins with met5 wires that run
+onto them from outside the outline, at either edge or both. The LEF obstructs
+met5 over the whole outline except over each pin, grown by the met5 spacing of
+1.6 um on both sides, so every pin is open along its whole length. The three short
+wires in the table lie under the obstruction. They are fed through met4 and need
+no connection from the chip. Note that the short vccd1 wire lies 3.6 um above the
+vssd1 pin at y = 642.14 um, inside the obstruction.
 
 The workload takes 127.0 mW at tt_025C_1v80, of which 81.8 mW are the eight SRAMs
-(sign-off, power). That is about 71 mA on each rail at 1.80 V. With both edges
-fed, each edge carries about half, or about 1.8 mA per strap end, because the
-load is spread across the width with a bank column on each side (make ir-edge):
+(sign-off, power). That is about 71 mA on each rail at 1.80 V. The sign-off feeds
+each rail at both ends of every pin, on the die edge, and reads the current that
+enters at each end from its drop analysis (scripts/edge_current.py on
+ir/NET.current.csv):
 
-.. list-table:: Current per edge, both edges fed (make ir-edge)
+.. list-table:: Current per edge, both edges fed (sign-off of lpc_eco1, ir)
    :header-rows: 1
-   :widths: 25 25 25 25
+   :widths: 20 20 20 20 20
 
    * - Rail
      - West (mA)
      - East (mA)
-     - Strap ends, west and east
+     - Feeds, west and east
+     - Largest at one end (mA)
    * - vccd1
-     - 33.66
-     - 37.14
-     - 20 and 19
+     - 34.57
+     - 36.01
+     - 19 and 19
+     - 3.78
    * - vssd1
-     - 35.87
-     - 34.93
+     - 37.43
+     - 33.15
      - 20 and 20
+     - 5.32
 
-With one edge fed, that edge carries all 71 mA, and the drop has not been
-measured for that case.
+The largest current at one end is a third of what a 1.6 um met5 strap may carry
+(16.3 mA by the technology LEF's DCCURRENTDENSITY). With one edge fed, that edge
+carries all 71 mA, and the drop has not been measured for that case.
 
-.. list-table:: Static drop
+.. list-table:: Static drop, fed at the pin ends on both edges
    :header-rows: 1
    :widths: 34 22 22 22
 
-   * - Feed
+   * - Layout
      - vccd1
      - vssd1
      - Run
-   * - all pin shapes along their whole length
-     - 0.197% (3.54 mV), at bank 0
-     - 0.188% (3.39 mV), at bank 4
-     - sign-off, ir
-   * - strap ends on the west and east edges
-     - 1.133% (20.39 mV), at bank 1
-     - 1.063% (19.13 mV), at bank 3
-     - make ir-edge
-
-The sign-off takes each pin shape as an ideal supply over its whole length,
-which the chip cannot provide, so its figures are the least the drop can be.
-make ir-edge feeds each rail only at its strap ends on the two edges, with the
-workload's activity of the final netlist and the SRAMs at their Liberty power
-plus 6 mW each (127.5 mW in all), at tt_025C_1v80. Its figures are the ones to
-budget with. runs/ir_edge.rst gives the method and runs/lpc_ir_edge.png the map
-of vccd1, whose drop is highest in the spine between banks 0 and 1.
+   * - release 1.1 (pins to the edges)
+     - 0.818% (14.7 mV), at a clk_pix buffer
+     - 0.865% (15.6 mV), at an SRAM of the coefficient table
+     - sign-off of lpc_eco1, ir
+   * - release 1.0 (pin ends 5 um inside)
+     - 0.801% (14.4 mV)
+     - 0.853% (15.4 mV)
+     - sign-off of lpc, ir
 
 The specification allows the block 3% per rail (54 mV). The chip's own drop up to
-the strap ends adds to the block's, and the chip's budget must leave the block its
+the die edge adds to the block's, and the chip's budget must leave the block its
 share.
 
 

@@ -732,7 +732,9 @@ on met3, which the vertical bus hardly uses.
 
 Signals route on met1 to met4. The grid is met4 vertical and met5 horizontal
 straps at a pitch near 150 um, and the block's supply pins are its met5 straps. The
-met5 straps cross the macros and drop onto their met4 rails.
+met5 straps cross the macros and drop onto their met4 rails. Each full strap runs
+from the west to the east die edge, so the chip joins it from outside the outline
+(release 1.1).
 
 
 Clocking

@@ -115,7 +115,7 @@ reports and the changes that followed.
      - 0
      - 0
      - 0.602
-   * - stop_restart.rst (RTL of ec14780)
+   * - stop_restart.rst (RTL of ec14780, testbench of 529e24e)
      - stop and reset runs, all pass
      -
      -
@@ -131,9 +131,26 @@ reports and the changes that followed.
      -
      -
      - 0.602
+   * - eco1_supply_pins.rst (commit 7d6037d and later)
+     - release 1.1 supply ECO, sign-off ir 0.865%
+     - +1.942
+     - 0
+     - +0.086
+     - 0
+     - 0
+     - 0.602
 
 The first sign-off ran on the layout of an earlier flow state, before the final
 hold and tree settings of layout_first.rst. signoff_second.rst is the run on the
 layout that the committed flow builds. signoff_clean.rst is the first whole
 make signoff from a clean checkout, and signoff_third.rst the run after the one
 RTL change that followed the freeze.
+
+ir_edge.rst records the project's own edge-fed drop script of release 1.0. That
+script left the build at release 1.1, when the sign-off's ir check took over the
+chip's feed points, so the record stays only as history. The pictures are
+lpc_placed.png, lpc_congestion.png and lpc_routed.png of the release 1.0 flow,
+lpc_eco1_routed.png of release 1.1 (the same view, since it hides the grid),
+lpc_eco1_edge.png of the release 1.1 straps at the west edge, and lpc_ir_edge.png
+of the old script's drop map.
+

@@ -10,6 +10,12 @@ runs along the straps from there. ``make ir-edge`` measures the drop with that
 feed (scripts/ir_edge.tcl), and ``make signoff`` runs it with the other scripts.
 Both rails stay under 1.2%, well inside the specification's 3%.
 
+This record is of release 1.0. From release 1.1 on, the sign-off's own ir check
+is fed at the pin ends (runs/eco1_supply_pins.rst), and scripts/ir_edge.tcl and
+its activity run were removed; commit 965b50e is the last that has them. On the
+same release 1.0 layout the sign-off reads 0.801% and 0.853% with the strap ends
+fed, against this script's 1.133% and 1.063%.
+
 Method
 ======
 
