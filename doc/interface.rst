@@ -416,3 +416,8 @@ also when clk_pix stops after the reset, each within the line time limit. The
 length of the realignment itself is not fixed. The core takes no FIFO entry
 while it lasts and the pixel side can write 16 entries meanwhile, so a longer
 realignment only delays these flagged lines by a few cycles.
+
+Every answer from the core belongs to an access that the port sent and still
+holds open. The toggle receivers on both sides ignore every change while either
+side is in reset, so a reset never lets a stale answer through, and no answer
+reaches the port outside an open access.
