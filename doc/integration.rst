@@ -10,7 +10,8 @@ The views are those of release 1.1: the release 1.0 layout, which make signoff
 builds from the RTL of commit eafcef8, with its supply straps carried to the die
 edges by a change on met5 alone (runs/eco1_supply_pins.rst). Timing, pins and
 cells are those of release 1.0. Every figure on this page names the run or report
-that gave it.
+that gave it. The sign-off figures come from the release run of commit 53afcb7
+(runs/release_1_1.rst), and earlier runs of the same layout gave the same.
 
 
 Hand-off views

@@ -139,6 +139,14 @@ reports and the changes that followed.
      - 0
      - 0
      - 0.602
+   * - release_1_1.rst (commit 53afcb7)
+     - SIGNOFF PASS on lpc and lpc_eco1, and at the release bars
+     - +1.942
+     - 0
+     - +0.086
+     - 0
+     - 0
+     - 0.602
 
 The first sign-off ran on the layout of an earlier flow state, before the final
 hold and tree settings of layout_first.rst. signoff_second.rst is the run on the

@@ -91,7 +91,8 @@ Reports
 =======
 
 From the sign-off of lpc_eco1 on the ECO's layout (lock, frozen and ir in a first
-run on commit 7d6037d):
+run on commit 7d6037d; the release run of commit 53afcb7 gave the same lines and
+figures):
 
 .. code-block:: text
 
