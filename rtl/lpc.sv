@@ -139,7 +139,8 @@ module lpc
     .sample_valid (sample_valid),
     .sample_x     (sample_x),
     .sample_y     (sample_y),
-    .sample_stamp (sample_stamp)
+    .sample_stamp (sample_stamp),
+    .scan_mode    (scan_mode)
   );
 
   // register port
@@ -184,7 +185,8 @@ module lpc
     .last_line         (last_line),
     .delay_estimate    (delay_estimate),
     .output_busy       (output_busy),
-    .run_hold          (run_hold)
+    .run_hold          (run_hold),
+    .scan_mode         (scan_mode)
   );
 
   // line starts, filter and intake
@@ -262,7 +264,8 @@ module lpc
     .input_active       (input_active),
     .output_frame       (output_frame),
     .output_needed_index(output_needed_index),
-    .output_active      (output_active)
+    .output_active      (output_active),
+    .scan_mode          (scan_mode)
   );
 
   // read side: predictor, banks, coefficients, resampler, output

@@ -15,7 +15,9 @@ module lpc_ifm_capture
   output logic                   sample_valid,
   output logic [SAMPLE_BITS-1:0] sample_x,
   output logic [SAMPLE_BITS-1:0] sample_y,
-  output logic [STAMP_BITS-1:0]  sample_stamp
+  output logic [STAMP_BITS-1:0]  sample_stamp,
+
+  input  logic                   scan_mode
 );
 
   logic                       pin_valid;
@@ -60,7 +62,8 @@ module lpc_ifm_capture
     .read_rst_n  (rst_core_n),
     .read_pop    (fifo_pop),
     .read_word   (fifo_word),
-    .read_realign(fifo_realign)
+    .read_realign(fifo_realign),
+    .scan_mode   (scan_mode)
   );
 
   assign unused_fifo = fifo_full ^ fifo_held ^ fifo_realign;

@@ -27,7 +27,9 @@ module lpc_line_stamp
   input  logic                       result_valid,
 
   output logic [1:0]                 table_valid,
-  output line_result_t [1:0]         table_result
+  output line_result_t [1:0]         table_result,
+
+  input  logic                       scan_mode
 );
 
   logic core_held_first;
@@ -96,17 +98,26 @@ module lpc_line_stamp
     end
   end
 
-  always_ff @(posedge clk_free) begin
-    if (line_event) begin
-      record.frame_start <= line_frame_start_held;
-      record.frame <= line_frame_held;
-      record.index <= line_index_held;
-      record.stamp <= timebase;
-      record.sample_valid <= sample_valid;
-      record.sample_x <= sample_x;
-      record.sample_y <= sample_y;
-      record.sample_stamp <= sample_stamp;
-    end
+  // The record is clocked only by a line start. Its gate takes the free clock,
+  // so a line start during a core stop is still stamped.
+  logic clk_record;
+
+  lpc_clock_gate u_record_gate (
+    .clk        (clk_free),
+    .enable     (line_event),
+    .test_enable(scan_mode),
+    .gated_clk  (clk_record)
+  );
+
+  always_ff @(posedge clk_record) begin
+    record.frame_start <= line_frame_start_held;
+    record.frame <= line_frame_held;
+    record.index <= line_index_held;
+    record.stamp <= timebase;
+    record.sample_valid <= sample_valid;
+    record.sample_x <= sample_x;
+    record.sample_y <= sample_y;
+    record.sample_stamp <= sample_stamp;
   end
 
   // result table
@@ -133,10 +144,24 @@ module lpc_line_stamp
     end
   end
 
-  always_ff @(posedge clk_free) begin
-    if (result_valid && !results_blocked) begin
-      table_result[result.index[0]] <= result;
+  // each table entry is clocked only by a result for it
+  for (genvar i = 0; i < 2; i++) begin : g_table
+    logic entry_clk;
+
+    lpc_clock_gate u_gate (
+      .clk        (clk_free),
+      .enable     (result_valid && !results_blocked && result.index[0] == 1'(i)),
+      .test_enable(scan_mode),
+      .gated_clk  (entry_clk)
+    );
+
+    line_result_t entry;
+
+    always_ff @(posedge entry_clk) begin
+      entry <= result;
     end
+
+    assign table_result[i] = entry;
   end
 
 endmodule

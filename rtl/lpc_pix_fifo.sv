@@ -21,7 +21,9 @@ module lpc_pix_fifo #(
   input  logic             read_rst_n,
   output logic             read_pop,
   output logic [WIDTH-1:0] read_word,
-  output logic             read_realign
+  output logic             read_realign,
+
+  input  logic             scan_mode
 );
 
   localparam int ADDR_BITS = $clog2(DEPTH);
@@ -154,10 +156,18 @@ module lpc_pix_fifo #(
     end
   end
 
-  always_ff @(posedge write_clk) begin
-    if (write_enable && !write_full) begin
-      storage[write_binary[ADDR_BITS-1:0]] <= write_data;
-    end
+  // The storage is clocked only by edges that write an entry
+  logic storage_clk;
+
+  lpc_clock_gate u_storage_gate (
+    .clk        (write_clk),
+    .enable     (write_enable && !write_full),
+    .test_enable(scan_mode),
+    .gated_clk  (storage_clk)
+  );
+
+  always_ff @(posedge storage_clk) begin
+    storage[write_binary[ADDR_BITS-1:0]] <= write_data;
   end
 
   // core side

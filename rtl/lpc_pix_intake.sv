@@ -44,7 +44,9 @@ module lpc_pix_intake
   output logic                                  input_active,
   input  logic [FRAME_TAG_BITS-1:0]             output_frame,
   input  logic [LINE_INDEX_BITS-1:0]            output_needed_index,
-  input  logic                                  output_active
+  input  logic                                  output_active,
+
+  input  logic                                  scan_mode
 );
 
   logic                       fifo_full;
@@ -114,7 +116,8 @@ module lpc_pix_intake
     .read_rst_n  (rst_core_n),
     .read_pop    (fifo_pop),
     .read_word   (fifo_word),
-    .read_realign(fifo_realign)
+    .read_realign(fifo_realign),
+    .scan_mode   (scan_mode)
   );
 
   lpc_line_stamp u_stamp (
@@ -136,7 +139,8 @@ module lpc_pix_intake
     .result               (result),
     .result_valid         (result_valid),
     .table_valid          (table_valid),
-    .table_result         (table_result)
+    .table_result         (table_result),
+    .scan_mode            (scan_mode)
   );
 
   lpc_line_writer u_writer (

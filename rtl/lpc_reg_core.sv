@@ -36,7 +36,9 @@ module lpc_reg_core
   input  logic [12:0] last_line,
   input  logic [31:0] delay_estimate,
   input  logic        output_busy,
-  output logic        run_hold
+  output logic        run_hold,
+
+  input  logic        scan_mode
 );
 
   // reset handshake with the reg domain
@@ -70,29 +72,51 @@ module lpc_reg_core
     if (!rst_n) begin
       answer_toggle <= 1'b0;
       coef_write <= 1'b0;
-      coef_index <= '0;
-      coef_data <= '0;
     end else begin
       coef_write <= access_arrived && access_write;
       if (access_arrived) begin
         answer_toggle <= !answer_toggle;
       end
-      if (access_arrived && access_write) begin
-        coef_index <= access_index;
-        coef_data <= access_data;
-      end
     end
   end
 
-  always_ff @(posedge clk_free) begin
-    if (access_arrived) begin
-      case (access_select)
-        2'd0: answer_data <= lines_done;
-        2'd1: answer_data <= lines_flagged;
-        2'd2: answer_data <= delay_estimate;
-        default: answer_data <= {19'd0, last_line};
-      endcase
+  // coefficient word, clocked only by a write access
+  logic clk_coef;
+
+  lpc_clock_gate u_coef_gate (
+    .clk        (clk_free),
+    .enable     (access_arrived && access_write),
+    .test_enable(scan_mode),
+    .gated_clk  (clk_coef)
+  );
+
+  always_ff @(posedge clk_coef or negedge rst_n) begin
+    if (!rst_n) begin
+      coef_index <= '0;
+      coef_data <= '0;
+    end else begin
+      coef_index <= access_index;
+      coef_data <= access_data;
     end
+  end
+
+  // answer word, clocked only by an access
+  logic clk_answer;
+
+  lpc_clock_gate u_answer_gate (
+    .clk        (clk_free),
+    .enable     (access_arrived),
+    .test_enable(scan_mode),
+    .gated_clk  (clk_answer)
+  );
+
+  always_ff @(posedge clk_answer) begin
+    case (access_select)
+      2'd0: answer_data <= lines_done;
+      2'd1: answer_data <= lines_flagged;
+      2'd2: answer_data <= delay_estimate;
+      default: answer_data <= {19'd0, last_line};
+    endcase
   end
 
   // settings sets
@@ -135,11 +159,22 @@ module lpc_reg_core
     end
   end
 
-  always_ff @(posedge clk_free or negedge rst_n) begin
+  // The settings shadow is clocked only by an applied set. Its gate takes the
+  // free clock, so a set is taken while the core clock is stopped.
+  logic clk_settings;
+
+  lpc_clock_gate u_settings_gate (
+    .clk        (clk_free),
+    .enable     (settings_apply),
+    .test_enable(scan_mode),
+    .gated_clk  (clk_settings)
+  );
+
+  always_ff @(posedge clk_settings or negedge rst_n) begin
     if (!rst_n) begin
       settings <= SETTINGS_RESET;
       settings_ack_toggle <= 1'b0;
-    end else if (settings_apply) begin
+    end else begin
       settings <= settings_sent;
       settings_ack_toggle <= !settings_ack_toggle;
     end

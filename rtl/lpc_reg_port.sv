@@ -35,7 +35,9 @@ module lpc_reg_port
   input  logic [12:0] last_line,
   input  logic [31:0] delay_estimate,
   input  logic        output_busy,
-  output logic        run_hold
+  output logic        run_hold,
+
+  input  logic        scan_mode
 );
 
   localparam settings_t SETTINGS_RESET = '{
@@ -407,10 +409,18 @@ module lpc_reg_port
     end
   end
 
-  always_ff @(posedge clk_reg) begin
-    if (settings_send) begin
-      settings_sent <= control;
-    end
+  // held copy of the set in flight, clocked only when a set is sent
+  logic clk_sent;
+
+  lpc_clock_gate u_sent_gate (
+    .clk        (clk_reg),
+    .enable     (settings_send),
+    .test_enable(scan_mode),
+    .gated_clk  (clk_sent)
+  );
+
+  always_ff @(posedge clk_sent) begin
+    settings_sent <= control;
   end
 
   // stop request
@@ -455,7 +465,8 @@ module lpc_reg_port
     .last_line          (last_line),
     .delay_estimate     (delay_estimate),
     .output_busy        (output_busy),
-    .run_hold           (run_hold)
+    .run_hold           (run_hold),
+    .scan_mode          (scan_mode)
   );
 
 endmodule

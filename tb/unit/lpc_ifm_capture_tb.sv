@@ -43,6 +43,7 @@ module lpc_ifm_capture_tb;
   logic rst_ifm_pin_n = 1'b0;
   logic rst_core_n;
   logic rst_ifm_n;
+  logic scan_mode = 1'b0;
 
   lpc_reset_sync u_core_reset (
     .clk       (clk_free),
@@ -86,7 +87,8 @@ module lpc_ifm_capture_tb;
     .sample_valid(sample_valid),
     .sample_x    (sample_x),
     .sample_y    (sample_y),
-    .sample_stamp(sample_stamp)
+    .sample_stamp(sample_stamp),
+    .scan_mode   (scan_mode)
   );
 
   // bench state

@@ -105,6 +105,7 @@ module lpc_pix_intake_tb;
   logic rst_core_n;
   logic rst_pix_n;
   logic rst_ifm_n;
+  logic scan_mode = 1'b0;
 
   lpc_reset_sync u_core_reset (
     .clk       (clk_free),
@@ -181,7 +182,8 @@ module lpc_pix_intake_tb;
     .sample_valid(sample_valid),
     .sample_x    (sample_x),
     .sample_y    (sample_y),
-    .sample_stamp(sample_stamp)
+    .sample_stamp(sample_stamp),
+    .scan_mode   (scan_mode)
   );
 
   lpc_pix_intake u_intake (
@@ -222,7 +224,8 @@ module lpc_pix_intake_tb;
     .input_active       (input_active),
     .output_frame       (output_frame),
     .output_needed_index(output_needed_index),
-    .output_active      (output_active)
+    .output_active      (output_active),
+    .scan_mode          (scan_mode)
   );
 
   // bench state
@@ -248,6 +251,8 @@ module lpc_pix_intake_tb;
   bit            read_frozen = 1'b0;
   bit            ifm_running = 1'b1;
   bit            withhold_result = 1'b0;
+  bit            inject_result = 1'b0;
+  line_result_t  injected_result;
   logic [13:0]   withheld_key = '0;
   int            frame_finish_delay = 20;
   int            core_seq = 0;
@@ -475,6 +480,10 @@ module lpc_pix_intake_tb;
     if (!rst_core_n) begin
       filter_busy <= 1'b0;
       filter_wait <= 0;
+    end else if (inject_result) begin
+      result <= injected_result;
+      result_valid <= 1'b1;
+      inject_result = 1'b0;
     end else if (filter_busy) begin
       if (filter_wait == 0) begin
         filter_busy <= 1'b0;
@@ -1196,6 +1205,47 @@ module lpc_pix_intake_tb;
     end
   endtask
 
+  // A filter result strobed in the first free-clock cycle after a core reset
+  // must be kept in the result table and reach the bank of its line.
+  task automatic run_core_reset_result();
+    int           seq;
+    logic [1:0]   tag;
+    line_result_t entry;
+    strict_starts = 1'b0;
+    strict_samples = 1'b0;
+    send_frame(0, 0);
+    wait_settled();
+    tag = source_tag + 2'd1;
+    injected_result = '0;
+    injected_result.frame = tag;
+    injected_result.index = '0;
+    injected_result.x0 = 34'($urandom);
+    injected_result.pitch = 24'($urandom);
+    injected_result.phase = 8'($urandom);
+    withhold_result = 1'b1;
+    withheld_key = {tag, 12'd0};
+    expected_results[withheld_key] = injected_result;
+    reset_core(4);
+    @(posedge rst_core_n);
+    inject_result = 1'b1;
+    @(posedge clk_free);
+    @(negedge clk_free);
+    entry = u_intake.u_stamp.g_table[0].entry;
+    if (inject_result || !u_intake.u_stamp.table_valid[0] || entry !== injected_result) begin
+      fail($sformatf("result strobed in the first cycle after the core reset left table entry 0 at %h", entry));
+    end
+    core_cycles(30);
+    expected_words.delete();
+    seq = core_seq;
+    check_latency = 1'b1;
+    send_frame(0, 0);
+    wait_settled();
+    if (core_seq != seq + 1 || state_of(seq + 1, 0) != GOOD) begin
+      fail("line 0 after the core reset did not settle whole with the injected result");
+    end
+    withhold_result = 1'b0;
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test)) begin
       test = "basic";
@@ -1227,6 +1277,7 @@ module lpc_pix_intake_tb;
       "pix_reset_stopped": run_pix_reset(1'b1);
       "core_reset": run_core_reset();
       "core_reset_stopped": run_core_reset_stopped();
+      "core_reset_result": run_core_reset_result();
       default: fail({"unknown test ", test});
     endcase
     wait_settled();

@@ -149,7 +149,8 @@ module lpc_reg_port_tb;
     .last_line         (last_line),
     .delay_estimate    (delay_estimate),
     .output_busy       (output_busy),
-    .run_hold          (run_hold)
+    .run_hold          (run_hold),
+    .scan_mode         (scan_mode)
   );
 
   lpc_core_stop u_core_stop (
@@ -1093,6 +1094,45 @@ module lpc_reg_port_tb;
     expect_read(REG_LINES_DONE, lines_done);
   endtask
 
+  // A settings write in the first clk_reg cycle after a reg reset is served,
+  // and its set reaches the core through settings_sent, with the core running
+  // and with it stopped.
+  task automatic test_first_write();
+    $display("%0t test settings write in the first cycle after the reg reset", $time);
+    for (int stopped = 0; stopped < 2; stopped++) begin
+      logic [31:0] data = $urandom;
+      if (stopped == 1) begin
+        write_reg(REG_CONTROL, 32'h2);
+        wait_status_set(32'h1);
+      end
+      reg_reset_pulse(0);
+      wait (rst_reg_n === 1'b1);
+      #1ns;
+      model_write(REG_X0, data);
+      reg_req = 1'b1;
+      reg_write = 1'b1;
+      reg_addr = REG_X0;
+      reg_wdata = data;
+      @(posedge clk_reg);
+      outstanding = 1'b1;
+      #1ns;
+      reg_req = 1'b0;
+      reg_write = 1'b0;
+      if (!reg_ack || reg_error) begin
+        fail("settings write in the first cycle after the reg reset not answered at once");
+      end
+      @(posedge clk_reg);
+      #1ns;
+      outstanding = 1'b0;
+      check_core_settings();
+      if (dut.settings_sent !== model) begin
+        fail($sformatf("held set %h after the first write, registers %h", dut.settings_sent, model));
+      end
+      expect_read(REG_X0, data);
+      wait_status_clear(32'h1);
+    end
+  endtask
+
   task automatic test_both_resets();
     $display("%0t test both resets together", $time);
     for (int i = 0; i < 6; i++) begin
@@ -1136,6 +1176,7 @@ module lpc_reg_port_tb;
     test_core_reset_sweep();
     test_reg_reset_sweep();
     test_reg_reset_while_stopped();
+    test_first_write();
     test_both_resets();
     if (free_writes != gated_writes) begin
       fail($sformatf("%0d loads sent, %0d reached the gated clock", free_writes, gated_writes));
