@@ -103,3 +103,27 @@ foreach clock $chain_clocks chain {0 1 2 3 4 5 6 7 8 9} {
 set outside [at_mean_arrival clk_core]
 set_input_delay {*}$outside -max $port_budget [get_ports {scan_en scan_mode}]
 set_input_delay {*}$outside -min 0.0 [get_ports {scan_en scan_mode}]
+
+# Functional data pins of the scan flops
+# While shifting, scan_en selects SCD in every scan flop and D is never
+# captured. Hold on D from another clock's registers only measures the gap
+# between two clock trees, and the delay cells that would repair it cost setup
+# in func. These paths alone leave the hold check. Ports, paths within one
+# clock, SCD, reset pins, non-scan flops and the macros keep theirs. The
+# launching registers are named by their clock pins, because -from a clock
+# would also take the ports that are timed against it.
+set shift_clocks {clk_core clk_pix clk_ifm clk_reg clk_xfer}
+set scan_masters {ref_name =~ sky130_fd_sc_hd__sdf* || ref_name =~ sky130_fd_sc_hd__sedf*}
+foreach capture $shift_clocks {
+  set scan_flops [get_cells -quiet -of_objects [all_registers -clock [get_clocks $capture] -data_pins] -filter $scan_masters]
+  set data_pins [get_pins -quiet -of_objects $scan_flops -filter {name == D}]
+  set launch_pins [all_registers -clock [get_clocks [lsearch -all -inline -not -exact $shift_clocks $capture]] -clock_pins]
+
+  # The synthesized netlist has no scan flops yet. An exception with an empty
+  # list does nothing and stops the strict constraints check, so it is left out.
+  if {[llength $data_pins] == 0 || [llength $launch_pins] == 0} {
+    continue
+  }
+  # Hold from another clock's registers is not checked, because shift never captures D
+  set_false_path -hold -from $launch_pins -to $data_pins
+}

@@ -1,8 +1,9 @@
 # Hold in scan shift, repaired on the global routes once the functional repairs
-# are done. Shift times the five clocks against each other and the reset pins as
-# inputs, so every crossing into a later tree and every reset synchronizer gets
-# a hold check that the functional constraints leave out. Both modes are loaded,
-# so that the hold cells keep the functional setup slack.
+# are done. Shift times the five clocks against each other, the scan chains, and
+# the reset pins as inputs, so it has hold checks that the functional
+# constraints leave out. A path from one clock's registers into another clock's
+# functional D pin is not checked in shift, since D is never captured there.
+# Both modes are loaded, so that the hold cells keep the functional setup slack.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/5_1_grt.odb
