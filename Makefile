@@ -42,12 +42,12 @@ SHIFT_SDC := constraints/lpc_shift.sdc
 NETLIST := $(BUILD)/synth/lpc.v
 
 FLOORPLAN_SCRIPTS := flow/config.mk flow/flow_sdc.tcl flow/scan_cells.tcl \
-	flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl flow/tapcell.tcl flow/pdn.tcl flow/floorplan_checks.tcl
+	flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl flow/tapcell.tcl flow/pdn.tcl flow/supply_pins.tcl flow/floorplan_checks.tcl
 PLACE_SCRIPTS := flow/config.mk flow/scan_cells.tcl flow/scan_stitch.tcl flow/placed.tcl flow/tie_padding.tcl
 
 .PHONY: all synth unit-cells floorplan gplace place ci-flow check-floorplan check-constraints early timing clean FORCE \
 	function equivalence test signoff release cts grt route final views views-check clock-trees routed-timing handoff \
-	eco1 power-sources check-power-sources check-supply-pins
+	power-sources check-power-sources check-supply-pins check-hold-exceptions power-breakdown
 all: place handoff
 
 # Stamps
@@ -251,33 +251,11 @@ $(FINAL)/lpc.gds: $(STAMPS)/final.sha
 
 final: $(FINAL)/lpc.gds
 
-# Release 1.1: supply pins carried to the die edges by a met5-only change on the
-# release 1.0 final database. The DEF is streamed from a results folder of its
-# own, where the layer table finds the LEFs, so that no via goes missing.
-ECO1 := $(BUILD)/eco1
-ECO1_RESULTS := $(BUILD)/orfs/results/sky130hd/lpc/eco1
-ECO1_LOGS := $(BUILD)/orfs/logs/sky130hd/lpc/eco1
-
-$(STAMPS)/eco1.sha: $(FINAL)/lpc.gds eco/supply_pins.tcl flow/stream_finish.py $(STREAM_TECH) tools/tools.mk \
-		$(STAMPS)/tools.txt FORCE
-	$(stamp)
-
-$(ECO1)/lpc.gds: $(STAMPS)/eco1.sha
-	rm -rf $(ECO1) $(ECO1_RESULTS)
-	mkdir -p $(ECO1) $(ECO1_RESULTS) $(ECO1_LOGS)
-	LPC_ODB=$(FINAL)/lpc.odb LPC_OUT=$(ECO1) $(PNR) eco/supply_pins.tcl 2>&1 | tee $(ECO1)/supply_pins.log
-	cp $(FINAL)/lpc.v $(ECO1)/lpc.v
-	cp $(ECO1)/lpc.def $(ECO1_RESULTS)/6_final.def
-	$(ORFS) FLOW_VARIANT=eco1 do-gds KLAYOUT_TECH_FILE=$(abspath $(STREAM_TECH))
-	$(PYTHON_EXE) flow/stream_finish.py $(ECO1_RESULTS)/6_final.gds $@
-
-eco1: $(ECO1)/lpc.gds
-
-# Hand-off views of the release 1.1 layout. Each corner's parasitics and timing
-# model come from a session with that corner alone, and the models from
-# constraints without the input drivers, which the level above supplies.
+# Hand-off views of the final layout. Each corner's parasitics and timing model
+# come from a session with that corner alone, and the models from constraints
+# without the input drivers, which the level above supplies.
 HANDOFF := $(BUILD)/handoff
-LAYOUT := $(ECO1)
+LAYOUT := $(FINAL)
 CORNER_NAMES := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 CELL_LIB_DIR := $(PDK_LIBS)/sky130_fd_sc_hd/lib
 RCX_RULES_DIR := $(PDK_ROOT)/sky130A/libs.tech/openlane
@@ -297,15 +275,15 @@ $(HANDOFF)/lpc_%.lib $(HANDOFF)/lpc_%.spef: $(LAYOUT)/lpc.gds flow/view_timing.t
 		LPC_RCX=$(RCX_RULES_DIR)/rules.openrcx.sky130A.$(RC_$*).calibre LPC_SDC=$(UNDRIVEN_SDC) \
 		$(PNR) flow/view_timing.tcl > $(HANDOFF)/lpc_$*.log 2>&1
 
-$(HANDOFF)/lpc_func.sdc $(ECO1)/lpc_obstructed.lef &: $(HANDOFF)/lpc_ss_100C_1v60.spef flow/view_block.tcl $(FUNC_SDC)
+$(HANDOFF)/lpc_func.sdc $(FINAL)/lpc_obstructed.lef &: $(HANDOFF)/lpc_ss_100C_1v60.spef flow/view_block.tcl $(FUNC_SDC)
 	LPC_ODB=$(LAYOUT)/lpc.odb LPC_LIBS="$(call corner_libs,ss_100C_1v60)" LPC_SPEF=$< LPC_SDC=$(FUNC_SDC) \
-		LPC_MODE=func LPC_OUT=$(HANDOFF) LPC_LEF=$(ECO1)/lpc_obstructed.lef $(PNR) flow/view_block.tcl \
+		LPC_MODE=func LPC_OUT=$(HANDOFF) LPC_LEF=$(FINAL)/lpc_obstructed.lef $(PNR) flow/view_block.tcl \
 		> $(HANDOFF)/lpc_func.log 2>&1
 
 # The abstract obstructs met5 everywhere but over the supply pins, grown by the
 # met5 spacing, so that the chip can run its straps onto them from either edge
-$(HANDOFF)/lpc.lef: $(ECO1)/lpc_obstructed.lef eco/open_supply_pins.py $(TECH_LEF)
-	$(PYTHON_EXE) eco/open_supply_pins.py $< $(TECH_LEF) $@
+$(HANDOFF)/lpc.lef: $(FINAL)/lpc_obstructed.lef flow/open_supply_pins.py $(TECH_LEF)
+	$(PYTHON_EXE) flow/open_supply_pins.py $< $(TECH_LEF) $@
 
 $(HANDOFF)/lpc_shift.sdc: $(HANDOFF)/lpc_ss_100C_1v60.spef flow/view_block.tcl $(SHIFT_SDC)
 	LPC_ODB=$(LAYOUT)/lpc.odb LPC_LIBS="$(call corner_libs,ss_100C_1v60)" LPC_SPEF=$< LPC_SDC=$(SHIFT_SDC) \
@@ -396,12 +374,8 @@ runs/lpc_routed.png: $(FINAL)/lpc.gds flow/routed_image.tcl
 	LPC_DEF=$(FINAL)/lpc.def LPC_IMAGE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
 		timeout 600 openroad -exit -no_init -threads $(THREADS) flow/routed_image.tcl
 
-runs/lpc_eco1_routed.png: $(ECO1)/lpc.gds flow/routed_image.tcl
-	LPC_DEF=$(ECO1)/lpc.def LPC_IMAGE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
-		timeout 600 openroad -exit -no_init -threads $(THREADS) flow/routed_image.tcl
-
-runs/lpc_eco1_edge.png: $(ECO1)/lpc.gds flow/edge_image.tcl
-	LPC_DEF=$(ECO1)/lpc.def LPC_IMAGE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+runs/lpc_edge.png: $(FINAL)/lpc.gds flow/edge_image.tcl
+	LPC_DEF=$(FINAL)/lpc.def LPC_IMAGE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
 		timeout 600 openroad -exit -no_init -threads $(THREADS) flow/edge_image.tcl
 
 runs/lpc_congestion.png: $(RESULTS)/4_cts.odb flow/congestion_image.tcl flow/global_route.tcl
@@ -409,47 +383,62 @@ runs/lpc_congestion.png: $(RESULTS)/4_cts.odb flow/congestion_image.tcl flow/glo
 		timeout 600 openroad -exit -no_init -threads $(THREADS) flow/congestion_image.tcl
 
 handoff: views views-check clock-trees routed-timing timing-record runs/lpc_routed.png runs/lpc_congestion.png \
-	runs/lpc_eco1_routed.png runs/lpc_eco1_edge.png
+	runs/lpc_edge.png
 
-# Feed points of the sign-off's drop analysis, at the supply pins' outer ends.
-# The committed lists must equal those generated from the layouts.
-power-sources: $(FINAL)/lpc.gds $(ECO1)/lpc.gds scripts/power_sources.py
+# Feed points of the sign-off's drop analysis, at the supply pins' ends on the
+# die edges. The committed list must equal the one generated from the layout.
+power-sources: $(FINAL)/lpc.gds scripts/power_sources.py
 	$(PYTHON) scripts/power_sources.py $(FINAL)/lpc.def signoff/lpc_sources.toml
-	$(PYTHON) scripts/power_sources.py $(ECO1)/lpc.def signoff/lpc_eco1_sources.toml
 
-check-power-sources: $(FINAL)/lpc.gds $(ECO1)/lpc.gds scripts/power_sources.py
+check-power-sources: $(FINAL)/lpc.gds scripts/power_sources.py
 	@mkdir -p $(BUILD)/sources
 	$(PYTHON) scripts/power_sources.py $(FINAL)/lpc.def $(BUILD)/sources/lpc_sources.toml
-	$(PYTHON) scripts/power_sources.py $(ECO1)/lpc.def $(BUILD)/sources/lpc_eco1_sources.toml
-	status=0; for name in lpc_sources lpc_eco1_sources; do \
-		cmp -s $(BUILD)/sources/$$name.toml signoff/$$name.toml || { echo "signoff/$$name.toml is not the list of the current layout"; status=1; }; \
-	done; exit $$status
+	cmp -s $(BUILD)/sources/lpc_sources.toml signoff/lpc_sources.toml \
+		|| { echo "signoff/lpc_sources.toml is not the list of the current layout"; exit 1; }
 
 # Every supply pin of the hand-off abstract open from both edges
 check-supply-pins: $(HANDOFF)/lpc.lef scripts/check_supply_pins.py
 	$(PYTHON_EXE) scripts/check_supply_pins.py $(HANDOFF)/lpc.lef $(TECH_LEF)
 
-# Full sign-off from the committed files: release 1.0 and its ECO, each with the
-# chip's feed points, then the project's own scripts on the release 1.1 layout:
-# the supply pins and feed points, the equivalence proof and the scan shift on
-# the final netlist, each reset alone in four-state simulation, the clock-tree
-# figures, and the floorplan, utilization and aspect-ratio check. Every part
-# runs, so one pass shows every miss.
+# Every hold exception of the shift constraints ends on the functional D pin of
+# a scan flop that scan_en switches, and starts at another clock's registers
+check-hold-exceptions: $(LAYOUT)/lpc.gds scripts/check_hold_exceptions.tcl $(SHIFT_SDC)
+	LPC_ODB=$(LAYOUT)/lpc.odb LPC_LIBS="$(call corner_libs,ss_100C_1v60)" LPC_SDC=$(SHIFT_SDC) \
+		LPC_REPORT=$(BUILD)/hold_exceptions.rpt $(PNR) scripts/check_hold_exceptions.tcl \
+		> $(BUILD)/hold_exceptions.log 2>&1 || { tail -5 $(BUILD)/hold_exceptions.log; exit 1; }
+	grep "^hold exceptions:" $(BUILD)/hold_exceptions.log
+
+# Power and area by unit and class, from the sign-off's power check on the
+# final layout. Run after make signoff.
+POWER_SPLIT := $(BUILD)/power_split
+
+power-breakdown: $(LAYOUT)/lpc.gds scripts/power_split.tcl scripts/power_breakdown.py
+	LPC_ODB=$(LAYOUT)/lpc.odb LPC_LIBS="$(call corner_libs,tt_025C_1v80)" \
+		LPC_SPEF=$(BUILD)/signoff/parasitics/tt_025C_1v80.spef \
+		LPC_ACTIVITY=$(BUILD)/signoff/activity/activity.tcl LPC_OUT=$(POWER_SPLIT) \
+		$(PNR) scripts/power_split.tcl > $(BUILD)/power_split.log 2>&1
+	$(PYTHON) scripts/power_breakdown.py $(BUILD)/signoff $(LAYOUT)/lpc.v $(POWER_SPLIT) | tee $(BUILD)/power_breakdown.txt
+
+# Full sign-off from the committed files, with the drop fed at the die edges,
+# then the project's own scripts on the final layout: the supply pins and feed
+# points, the equivalence proof and the scan shift on the final netlist, each
+# reset alone in four-state simulation, the clock-tree figures, and the
+# floorplan, utilization and aspect-ratio check. Every part runs, so one pass
+# shows every miss.
 signoff: handoff check-floorplan
 	status=0; \
 	signoff run signoff/lpc.toml --out $(BUILD)/signoff || status=1; \
-	signoff run signoff/lpc_eco1.toml --out $(BUILD)/signoff_eco1 || status=1; \
-	$(MAKE) --no-print-directory check-supply-pins check-power-sources || status=1; \
+	$(MAKE) --no-print-directory check-supply-pins check-power-sources check-hold-exceptions || status=1; \
 	tools/equivalence.sh $(LAYOUT)/lpc.odb $(BUILD)/synth $(BUILD)/equivalence_final || status=1; \
 	tools/scan_shift.sh $(LAYOUT)/lpc.odb $(LOGS)/3_3_place_gp.log $(BUILD)/scan_shift || status=1; \
 	tools/fourstate_resets.sh || status=1; \
 	exit $$status
 
-# The sign-off at the release bars, on the release 1.1 layout that make signoff
-# built. Nothing may be pending, and only the top-level testbench counts for the
+# The sign-off at the release bars, on the layout that make signoff built.
+# Nothing may be pending, and only the top-level testbench counts for the
 # mutants.
 release:
-	signoff run signoff/lpc_eco1.toml --release --out $(BUILD)/release
+	signoff run signoff/lpc.toml --release --out $(BUILD)/release
 
 clean:
 	rm -rf $(BUILD)

@@ -51,7 +51,7 @@ export MACRO_PLACEMENT_TCL = $(LPC_FLOW)/macros.tcl
 export MACRO_PLACE_HALO = 6 6
 export TAPCELL_TCL = $(LPC_FLOW)/tapcell.tcl
 export PDN_TCL = $(LPC_FLOW)/pdn.tcl
-export POST_PDN_TCL = $(LPC_FLOW)/floorplan_checks.tcl
+export POST_PDN_TCL = $(LPC_FLOW)/supply_pins.tcl
 
 # Routing layers: signals on met1 to met4, met4 and met5 carry the grid
 export MIN_ROUTING_LAYER = met1

@@ -12,11 +12,12 @@ global_connect
 set_voltage_domain -name CORE -power vccd1 -ground vssd1
 
 # Core grid. A 150 um pitch keeps the static drop well inside 3% at the
-# specification's 75 mA.
+# specification's 75 mA. The met5 straps run on to both die edges, where the
+# chip joins them, because met5 is the top metal.
 define_pdn_grid -name core -voltage_domains CORE -pins met5
 add_pdn_stripe -grid core -layer met1 -width 0.48 -followpins
 add_pdn_stripe -grid core -layer met4 -width 1.6 -pitch 150.0 -spacing 73.4 -offset 37.5
-add_pdn_stripe -grid core -layer met5 -width 1.6 -pitch 150.0 -spacing 73.4 -offset 37.5
+add_pdn_stripe -grid core -layer met5 -width 1.6 -pitch 150.0 -spacing 73.4 -offset 37.5 -extend_to_boundary
 add_pdn_connect -grid core -layers {met1 met4}
 add_pdn_connect -grid core -layers {met4 met5}
 

@@ -1,4 +1,4 @@
-# Machair-LPC corrector: the sign-off settings that both layouts share
+# Machair-LPC corrector: the sign-off settings of the block
 
 design = "design.json"
 
