@@ -27,10 +27,11 @@ made pdngen skip the 39 straps under them, so the grid had no met5 straps at
 all. A second pdngen call in the same script, to draw the pins afterwards,
 ended in an error, because the straps of the first call stood in its way.
 
-flow/pdn.tcl therefore keeps ``-pins met5``, and a trace on pdngen rebuilds the
-pins when the flow's own pdngen call returns. Each rail gets one pin with one
-shape per met5 strap that spans the die from edge to edge, as the ECO did. The
-floorplan log shows:
+flow/pdn.tcl therefore keeps ``-pins met5``, and flow/supply_pins.tcl, the
+step after the grid, rebuilds the pins. Each rail gets one pin with one shape
+per met5 strap that spans the die from edge to edge, as the ECO did. (The first
+runs did this from a trace on the grid command inside flow/pdn.tcl, with the
+same result.) The floorplan log shows:
 
 .. code-block:: text
 
