@@ -85,7 +85,7 @@ module lpc_reg_core
 
   lpc_clock_gate u_coef_gate (
     .clk        (clk_free),
-    .enable     (access_arrived && access_write),
+    .enable     ((access_arrived && access_write) || !rst_n),
     .test_enable(scan_mode),
     .gated_clk  (clk_coef)
   );
@@ -160,12 +160,14 @@ module lpc_reg_core
   end
 
   // The settings shadow is clocked only by an applied set. Its gate takes the
-  // free clock, so a set is taken while the core clock is stopped.
+  // free clock, so a set is taken while the core clock is stopped. Like the
+  // coefficient gate it is open in reset, so that a reset held from power-up
+  // reaches the flops in simulation as it does in silicon.
   logic clk_settings;
 
   lpc_clock_gate u_settings_gate (
     .clk        (clk_free),
-    .enable     (settings_apply),
+    .enable     (settings_apply || !rst_n),
     .test_enable(scan_mode),
     .gated_clk  (clk_settings)
   );

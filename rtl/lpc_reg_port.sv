@@ -247,7 +247,19 @@ module lpc_reg_port
                         core_in_reset || (core_write && (control.run || core_may_run));
 
   // register writes
-  always_ff @(posedge clk_reg or negedge rst_reg_n) begin
+  // The written registers are clocked only by a write or a coefficient access.
+  // The gate is also open in reset, so that a reset held from power-up reaches
+  // these flops in simulation as it does in silicon.
+  logic clk_write;
+
+  lpc_clock_gate u_write_gate (
+    .clk        (clk_reg),
+    .enable     ((request && local_write) || (access_done && access_write) || !rst_reg_n),
+    .test_enable(scan_mode),
+    .gated_clk  (clk_write)
+  );
+
+  always_ff @(posedge clk_write or negedge rst_reg_n) begin
     if (!rst_reg_n) begin
       control <= SETTINGS_RESET;
       stop <= 1'b0;
