@@ -193,7 +193,7 @@ runs/lpc_placed.png: $(RESULTS)/3_place.odb scripts/placed_image.tcl
 timing: $(BUILD)/placed_timing.rpt
 
 # Clock trees, with setup and hold repaired at both corners behind them
-CTS_SCRIPTS := flow/config.mk flow/tie_padding.tcl flow/cts.tcl flow/post_cts.tcl flow/flow_sdc.tcl
+CTS_SCRIPTS := flow/config.mk flow/tie_padding.tcl flow/cts.tcl flow/post_cts.tcl flow/flow_sdc.tcl flow/reset_trees.tcl
 
 $(STAMPS)/cts.sha: $(RESULTS)/3_place.odb $(CTS_SCRIPTS) $(FUNC_SDC) tools/tools.mk $(LAYOUT_SETUP) \
 		$(STAMPS)/tools.txt FORCE

@@ -6,6 +6,10 @@ source [file join [file dirname [info script]] flow_sdc.tcl]
 
 estimate_parasitics -placement
 
+# Reset trees, built ahead of the repairs below so that repair_design does not
+# buffer nets that are about to be rebuilt. The trees are dont_touch from here on.
+source [file join [file dirname [info script]] reset_trees.tcl]
+
 # The repairs leave the nets of a port under case analysis alone, and scan_mode
 # reaches the clock gates and reset muxes across the die, at 0.79 ns of slew
 # against the 0.5 ns limit. Its tree is buffered here with the case freed, with

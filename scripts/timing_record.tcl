@@ -140,44 +140,51 @@ foreach {interface direction patterns} $interfaces {
 # Reset trees
 
 # Walk a synchronizer's output through buffers and inverters, and through the
-# scan bypass mux behind it, to the pins that it clears.
+# scan bypass mux behind it, to the pins that it clears. A pin's level is the
+# number of buffers and inverters between the synchronizer and the pin, so the
+# mux does not count. Tree cells are those on the way to a cleared pin, which
+# leaves out the repeaters of a scan chain that leaves the synchronizer.
 proc reset_tree {root_pin} {
   set clear_pins {}
+  set levels {}
   set other_pins {}
   set tree_cells {}
-  set depth 0
-  set level [list [get_nets -of_objects $root_pin]]
-  while {[llength $level] > 0} {
-    set next {}
-    foreach net $level {
-      foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
-        set cell [get_cells -of_objects $pin]
-        set master [get_property $cell ref_name]
-        set port [get_property $pin name]
-        if {$port in {RESET_B SET_B}} {
-          lappend clear_pins $pin
-        } elseif {[regexp {__(buf|clkbuf|inv|clkinv|dlygate|dlymetal|clkdlybuf)[a-z0-9]*_[0-9]+$} $master]
-                  || ([string match *__mux2* $master] && $port in {A0 A1})} {
-          lappend tree_cells $cell
-          foreach output [get_pins -of_objects $cell -filter "direction == output"] {
-            lappend next [get_nets -quiet -of_objects $output]
-          }
-        } else {
-          lappend other_pins $pin
+  set queue [list [list [get_nets -of_objects $root_pin] 0 {}]]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue item]
+    lassign $item net level path
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      set master [get_property $cell ref_name]
+      set port [get_property $pin name]
+      if {$port in {RESET_B SET_B}} {
+        lappend clear_pins $pin
+        lappend levels $level
+        foreach tree_cell $path {
+          dict set tree_cells [get_full_name $tree_cell] $tree_cell
         }
+        continue
+      }
+      if {[regexp {__(buf|clkbuf|inv|clkinv|dlygate|dlymetal|clkdlybuf)[a-z0-9]*_[0-9]+$} $master]} {
+        set next_level [expr {$level + 1}]
+      } elseif {[string match *__mux2* $master] && $port in {A0 A1}} {
+        set next_level $level
+      } else {
+        lappend other_pins $pin
+        continue
+      }
+      foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+        lappend queue [list [get_nets -quiet -of_objects $output] $next_level [concat $path [list $cell]]]
       }
     }
-    set level [lsort -unique $next]
-    if {[llength $level] > 0} {
-      incr depth
-    }
   }
-  return [list $clear_pins $other_pins $tree_cells $depth]
+  return [list $clear_pins $levels $other_pins [dict values $tree_cells]]
 }
 
 # Buffer names tell which step put them in: the tree builder (clkbuf_), the
-# repairs (rebuffer, load_slew, max_length, split, wire), hold repair (hold)
-# and antenna repair (antbuf). Cells named by synthesis count as synthesis.
+# reset trees (reset_DOMAIN_tree_), the repairs (rebuffer, load_slew,
+# max_length, split, wire), hold repair (hold) and antenna repair (antbuf).
+# Cells named by synthesis count as synthesis.
 proc buffer_kinds {cells} {
   set kinds {}
   foreach cell $cells {
@@ -187,6 +194,9 @@ proc buffer_kinds {cells} {
     }
     if {[string match clkbuf_* $cell_name]} {
       set kind clkbuf
+    }
+    if {[string match reset_*_tree_* $cell_name]} {
+      set kind reset_tree
     }
     if {[string match _* $cell_name]} {
       set kind synthesis
@@ -218,7 +228,7 @@ foreach domain $domains {
   if {[llength $stage0] != 1 || [llength $stage1] != 1} {
     error "reset synchronizer u_reset_$domain not found"
   }
-  lassign [reset_tree [get_pins -of_objects $stage1 -filter "name == Q"]] clear_pins other_pins tree_cells depth
+  lassign [reset_tree [get_pins -of_objects $stage1 -filter "name == Q"]] clear_pins levels other_pins tree_cells
   if {[llength $clear_pins] == 0} {
     error "u_reset_$domain clears nothing"
   }
@@ -234,7 +244,8 @@ foreach domain $domains {
   set other_names [lsort -unique [lmap pin $other_pins {get_property $pin name}]]
   row reset [format "%-5s fanout %5d clear pins, %d other loads (%s), clocks %s" $domain [llength $clear_pins] \
     [llength $other_pins] [join $other_names ,] [join [lmap {clock count} $clocks_cleared {string cat $clock " " $count}] ", "]]
-  row reset [format "%-5s tree %d cells, %d levels: %s" $domain [llength $tree_cells] $depth [buffer_kinds $tree_cells]]
+  row reset [format "%-5s tree %d cells, %d levels, shortest %d: %s" $domain [llength $tree_cells] \
+    [tcl::mathfunc::max {*}$levels] [tcl::mathfunc::min {*}$levels] [buffer_kinds $tree_cells]]
 
   # Every cleared pin must carry a recovery and a removal check.
   set recovery_paths [find_timing_paths -to $clear_pins -path_delay max -group_path_count 100000 \
