@@ -783,6 +783,80 @@ because the pixel side spreads toward the spine, and the input paths still close
 In scan shift every clock runs at 20 MHz from the tester, scan_en is 1, and
 scan_mode holds every clock gate open and every reset at its pin.
 
+Clock gates
+-----------
+
+Register groups whose load enable is rarely high are clocked through their own
+lpc_clock_gate (the kit's latch gate with a test enable), so that their flops load
+on every gated edge and need no load mux. Each gate takes the clock that its
+flops used before gating, so that nothing that must work during a core stop sits
+under the root gate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 10 46
+
+   * - Group
+     - Clock
+     - Flops
+     - Enable
+   * - settings shadow and its acknowledge (lpc_reg_core)
+     - free
+     - 249
+     - a settings set is applied, or the core reset is asserted
+   * - coefficient word and index (lpc_reg_core)
+     - free
+     - 42
+     - a core write access arrives, or the core reset is asserted
+   * - answer word (lpc_reg_core)
+     - free
+     - 32
+     - a core access arrives
+   * - line-start record (lpc_line_stamp)
+     - free
+     - 145
+     - a line-start event
+   * - result table, one gate per entry (lpc_line_stamp)
+     - free
+     - 2 x 81
+     - a filter result for that entry is accepted
+   * - pixel FIFO storage (lpc_pix_fifo)
+     - pix
+     - 544
+     - a word is written
+   * - sample FIFO storage (lpc_pix_fifo)
+     - ifm
+     - 256
+     - a word is written
+   * - register file, stop and soft-reset bits, coefficient index (lpc_reg_port)
+     - reg
+     - 279
+     - a register write or a coefficient access, or the reg reset is asserted
+   * - settings copy in flight (lpc_reg_port)
+     - reg
+     - 248
+     - a settings set is sent
+
+The filter keeps its own gate on the free clock, and the root gate in
+lpc_core_stop is unchanged. Every enable is a decode of registers in the gate's
+own domain or of the register port's inputs, and it is timed as a clock-gating
+check against the gate's clock, which arrives ahead of the flops. Gates in front
+of flops with an asynchronous reset are also open while that reset is asserted.
+No gate sits under the root gate: a gate there, per entry or per array, put the
+latest clk_core sink 0.3 to 0.4 ns later, past the room that the 3.5 ns insertion
+target leaves. The SRAM clocks are not gated for the same reason, although their
+Liberty charges a deselected port with a running clock as much as a selected one.
+
+Reset trees
+-----------
+
+Each synchronized reset is built as a buffer tree from its synchronizer's
+scan-mode mux to its pins, after the clock trees and before timing repair. Groups
+of at most 16 pins and 0.17 pF are merged by distance, a buffer sits at each
+group's centroid, and wires over 700 um get repeaters. The tree keeps each pin's
+polarity, and its cells and nets are dont_touch, so that later repair and sizing
+leave it alone. The core tree has about 1,130 pins and 6 levels.
+
 
 Power
 =====
