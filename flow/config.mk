@@ -77,6 +77,10 @@ export POST_CTS_TCL = $(LPC_FLOW)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 0.1
 
+# Setup is repaired to 1.9 ns of slack at the tree stage, whose estimate reads
+# within 0.1 ns of the sign-off, so that clk_core keeps at least 1.6 ns there.
+export SETUP_SLACK_MARGIN = 1.9
+
 # Global route. Hold in shift and antenna repair, with a margin of our own,
 # follow in a session of their own (flow/shift_hold.tcl).
 export PRE_GLOBAL_ROUTE_TCL = $(LPC_FLOW)/global_route.tcl

@@ -455,6 +455,24 @@ foreach pass {1 2} {
 detailed_placement
 estimate_parasitics -placement
 
+# Each bypass mux drives only its top cell, over a short net, but its smallest
+# size can't drive a large top cell within the target, so it is sized too
+foreach net $reset_roots {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set mux [$iterm getInst]
+    regexp {^(.*__mux2i?_)[0-9]+$} [[$mux getMaster] getName] -> family
+    set sizes [lmap size {1 2 4 8} {
+      expr {[$reset_db findMaster $family$size] ne "NULL" ? "$family$size" : [continue]}
+    }]
+    reset_size $mux $sizes $reset_slew_target
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+
 # Later repairs and sizing recovery must leave the trees as built
 foreach inst $reset_cells {
   set slew [reset_load_slew $inst]
