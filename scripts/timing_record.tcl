@@ -137,6 +137,24 @@ foreach {interface direction patterns} $interfaces {
   row port [format "%-9s %4d ports  hold  %9s %s -> %s" $interface [llength $ports] $hold $hold_from $hold_to]
 }
 
+# Clock gates, setup and hold at their enable pins
+set gates [get_cells -quiet -hierarchical * -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp*"]
+if {[llength $gates] == 0} {
+  error "no clock gate found"
+}
+set enable_pins [get_pins -of_objects $gates -filter "name == GATE"]
+foreach gate $gates {
+  set enable [get_pins -of_objects $gate -filter "name == GATE"]
+  set gate_clocks [lmap clock [get_property [get_pins -of_objects $gate -filter "name == CLK"] clocks] {get_name $clock}]
+  lassign [worst -to $enable -path_delay max] setup setup_from
+  lassign [worst -to $enable -path_delay min] hold hold_from
+  if {$setup eq "-" || $hold eq "-"} {
+    error "[get_full_name $enable] carries no setup or no hold check"
+  }
+  row gate [format "%-46s %-9s setup %9s from %s, hold %9s from %s" [get_full_name $gate] [join $gate_clocks ,] \
+    $setup $setup_from $hold $hold_from]
+}
+
 # Reset trees
 
 # Walk a synchronizer's output through buffers and inverters, and through the
@@ -322,6 +340,8 @@ sta::redirect_file_begin $paths_report.new
 report_checks -path_group clk_core -path_delay max -group_path_count 5 -endpoint_path_count 1 -digits 3 \
   -fields {slew cap fanout}
 report_checks -path_delay min -group_path_count 3 -endpoint_path_count 1 -digits 3 -fields {slew cap fanout}
+report_checks -to $enable_pins -path_delay max -endpoint_path_count 1 -digits 3
+report_checks -to $enable_pins -path_delay min -endpoint_path_count 1 -digits 3
 sta::redirect_file_end
 
 # Clock arrival at the sinks. The clock rises at 0, so the earlier of the rise
@@ -375,7 +395,7 @@ clock_rows nominal
 close $report
 
 # Each section must have its rows, or the report is incomplete.
-set expected [dict create input 2 group 12 port 24 reset 20 path 16 clock 10]
+set expected [dict create input 2 group 12 port 24 gate 1 reset 20 path 16 clock 10]
 dict for {section count} $expected {
   if {![dict exists $rows $section] || [dict get $rows $section] < $count} {
     error "section $section has [expr {[dict exists $rows $section] ? [dict get $rows $section] : 0}] rows, expected $count"
