@@ -254,3 +254,66 @@ runs/eco1_supply_pins.rst records the runs named below.
        diagnosis, and the README then says that the release is not signed off.
      - the reset runs in the README; tb/pending
 
+
+Release 1.2 recovery
+====================
+
+The plan of the release 1.2 power and area recovery was reviewed before the
+changes were made. Rows 26 to 29 keep its four findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 9 33 30 24
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - 26
+     - serious
+     - Every new gate hung under the root gate. The settings shadows and the
+       line-start stamp run on the free clk_core, because the specification keeps
+       them working during a core stop, so a line start during a stop would keep
+       the previous stamp and a settings set would be lost or stall its handshake.
+       The sample FIFO storage is on clk_ifm and can't sit under the root gate.
+     - Each gate takes the clock that its flops used before: free clk_core for the
+       settings shadow, the coefficient and answer words, the record and the
+       result table, the domain clock for the FIFO storage and the register port.
+       No gate sits under the root gate.
+     - test=stop_restart (seeds 3 and 8) and test=long_stop of the top-level
+       testbench; tb/unit/lpc_gates_tb.sv test=stop (a line start and a settings
+       set inside one core stop), which fails with the record or settings gate
+       on the root gate's output
+   * - 27
+     - serious
+     - A gate among 16 flops adds about 0.45 ns at ss, and the latest clk_core
+       sink had 0.41 ns left to 3.5 ns. A gate on an SRAM clock pin leaves about
+       0.05 ns.
+     - The first tree runs measured insertion with gates under the root gate
+       (per entry and per array on the column buffer and the output FIFO): each
+       put the tree 0.3 to 0.4 ns later, so those groups and the SRAM clocks stay
+       ungated. The remaining gates sit on the free clock and the other domains.
+     - the project's clock-tree report at every corner and mode
+       (make clock-trees), and the sign-off's clocks check
+   * - 28
+     - minor
+     - A hold exception to the functional D pin of every scan flop in shift also
+       drops hold from the input ports (ifm_y[2], 0.086 ns at ff), which must stay
+       timed.
+     - The exception runs from another clock's register clock pins to the
+       functional D pins of scan flops only. Ports, paths within one clock, scan
+       inputs, reset pins, non-scan flops and the macros stay timed.
+     - scripts/check_hold_exceptions.tcl in make signoff (fails on an exception
+       that names a port, a reset pin, SCD or a macro pin); the sign-off's
+       constrained, exceptions and slack checks in shift
+   * - 29
+     - minor
+     - Sizing recovery guarded only by clk_core setup would downsize the new reset
+       trees first, and clk_xfer setup isn't guarded at all.
+     - The reset trees are dont_touch once built and the clock trees are left
+       alone. The one recovery tried (repair with -recover_power after the
+       timing repair) cost 0.6 ns of worst setup slack at the tree stage for no
+       area, and is not used.
+     - recovery and removal per domain in runs/timing_record.rst; setup per clock
+       in the sign-off's slack check

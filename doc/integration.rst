@@ -6,12 +6,13 @@ The corrector is a hard sky130hd block of 2090 x 2926 um. It sits between the
 detector front end on its west side and the defect detector on its east side, and
 the statistics bus passes through it from north to south. Signals use met1 to
 met4, and the power grid ends in met5 straps, which are the block's supply pins.
-The views are those of release 1.1: the release 1.0 layout, which make signoff
-builds from the RTL of commit eafcef8, with its supply straps carried to the die
-edges by a change on met5 alone (runs/eco1_supply_pins.rst). Timing, pins and
-cells are those of release 1.0. Every figure on this page names the run or report
-that gave it. The sign-off figures come from the release run of commit 53afcb7
-(runs/release_1_1.rst), and earlier runs of the same layout gave the same.
+The views are those of release 1.2, the layout that make builds from commit
+1ddff35. Its power grid step draws the supply straps and pins out to the die
+edges itself, so there is no supply ECO, and make handoff writes the views from
+build/lpc/final. Pins and outline are those of release 1.1. Every figure on this
+page names the run or report that gave it. The power, current and drop figures
+come from the sign-off run of the release 1.2 layout (commit 1ddff35). The other
+sign-off figures are those of the release run of release 1.1 (commit 53afcb7).
 
 
 Hand-off views
@@ -31,15 +32,15 @@ the block's repository under runs/.
      - the routed block with its metal fill in the top cell, the kit's SRAM
        layouts merged, and the pin shapes also drawn as metal so that a wire
        from the chip ends on metal
-     - the release 1.1 layout
+     - the release 1.2 layout
    * - lpc.lef
      - outline, signal pins, the vccd1 and vssd1 straps, an obstruction over the
        whole outline on every layer up to met4, and on met5 everywhere but over
        the supply pins
-     - the release 1.1 layout
+     - the release 1.2 layout
    * - lpc.v
      - final netlist of the routed block, scan chains stitched
-     - the release 1.1 layout (the release 1.0 netlist)
+     - the release 1.2 layout
    * - lpc_ss_100C_1v60.lib, lpc_tt_025C_1v80.lib, lpc_ff_n40C_1v95.lib
      - extracted timing model of the functional mode
      - one corner each, with the SRAMs' typical view at all three
@@ -174,13 +175,13 @@ wires in the table lie under the obstruction. They are fed through met4 and need
 no connection from the chip. Note that the short vccd1 wire lies 3.6 um above the
 vssd1 pin at y = 642.14 um, inside the obstruction.
 
-The workload takes 127.0 mW at tt_025C_1v80, of which 81.8 mW are the eight SRAMs
-(sign-off, power). That is about 71 mA on each rail at 1.80 V. The sign-off feeds
-each rail at both ends of every pin, on the die edge, and reads the current that
-enters at each end from its drop analysis (scripts/edge_current.py on
-ir/NET.current.csv):
+The workload takes 121.3 mW at tt_025C_1v80, of which 81.9 mW are the eight SRAMs
+(sign-off of the release 1.2 layout, power). That is about 67 mA on each rail at
+1.80 V. The sign-off feeds each rail at both ends of every pin, on the die edge,
+and reads the current that enters at each end from its drop analysis
+(scripts/edge_current.py on ir/NET.current.csv):
 
-.. list-table:: Current per edge, both edges fed (sign-off of lpc_eco1, ir)
+.. list-table:: Current per edge, both edges fed (release 1.2 sign-off, ir)
    :header-rows: 1
    :widths: 20 20 20 20 20
 
@@ -190,19 +191,19 @@ ir/NET.current.csv):
      - Feeds, west and east
      - Largest at one end (mA)
    * - vccd1
-     - 34.57
-     - 36.01
+     - 32.90
+     - 34.50
      - 19 and 19
-     - 3.78
+     - 3.72
    * - vssd1
-     - 37.43
-     - 33.15
+     - 35.57
+     - 31.83
      - 20 and 20
-     - 5.32
+     - 5.17
 
 The largest current at one end is a third of what a 1.6 um met5 strap may carry
 (16.3 mA by the technology LEF's DCCURRENTDENSITY). With one edge fed, that edge
-carries all 71 mA, and the drop has not been measured for that case.
+carries all 67 mA, and the drop has not been measured for that case.
 
 .. list-table:: Static drop, fed at the pin ends on both edges
    :header-rows: 1
@@ -212,14 +213,14 @@ carries all 71 mA, and the drop has not been measured for that case.
      - vccd1
      - vssd1
      - Run
-   * - release 1.1 (pins to the edges)
-     - 0.818% (14.7 mV), at a clk_pix buffer
-     - 0.865% (15.6 mV), at an SRAM of the coefficient table
-     - sign-off of lpc_eco1, ir
-   * - release 1.0 (pin ends 5 um inside)
-     - 0.801% (14.4 mV)
-     - 0.853% (15.4 mV)
-     - sign-off of lpc, ir
+   * - release 1.2
+     - 0.786% (14.2 mV), at a clk_pix tree buffer
+     - 0.851% (15.3 mV), at an SRAM of the coefficient table
+     - sign-off of the release 1.2 layout, ir
+   * - release 1.1, for comparison
+     - 0.818% (14.7 mV)
+     - 0.865% (15.6 mV)
+     - release run of release 1.1, ir
 
 The specification allows the block 3% per rail (54 mV). The chip's own drop up to
 the die edge adds to the block's, and the chip's budget must leave the block its
