@@ -10,9 +10,11 @@ The views are those of release 1.2, the layout that make builds from commit
 1ddff35. Its power grid step draws the supply straps and pins out to the die
 edges itself, so there is no supply ECO, and make handoff writes the views from
 build/lpc/final. Pins and outline are those of release 1.1. Every figure on this
-page names the run or report that gave it. The power, current and drop figures
-come from the sign-off run of the release 1.2 layout (commit 1ddff35). The other
-sign-off figures are those of the release run of release 1.1 (commit 53afcb7).
+page names the run or report that gave it. The power, current, drop and clock-tree
+figures come from the sign-off run and make clock-trees of the release 1.2 layout
+(commit 1ddff35). The port budget and views figures further down are those of the
+release run of release 1.1 (commit 53afcb7); the ports, their constraints and the
+view scripts did not change.
 
 
 Hand-off views
@@ -289,109 +291,110 @@ therefore gives each once, with the port registers of the functional mode.
      - Port registers off the mean (ns), func, sign-off, clocks
    * - clk_core
      - ss_100C_1v60
-     - 2.702
-     - 3.088
-     - 0.241
-     - 0.058
+     - 2.770
+     - 3.035
+     - 0.248
+     - 0.123
    * - clk_core
      - tt_025C_1v80
-     - 1.531
-     - 1.689
-     - 0.136
-     - 0.040
+     - 1.572
+     - 1.658
+     - 0.128
+     - 0.077
    * - clk_core
      - ff_n40C_1v95
-     - 1.040
-     - 1.131
-     - 0.096
+     - 1.074
+     - 1.115
+     - 0.083
+     - 0.039
+   * - clk_pix
+     - ss_100C_1v60
+     - 1.810
+     - 2.097
+     - 0.159
+     - 0.126
+   * - clk_pix
+     - tt_025C_1v80
+     - 1.028
+     - 1.155
+     - 0.092
+     - 0.092
+   * - clk_pix
+     - ff_n40C_1v95
+     - 0.702
+     - 0.769
+     - 0.050
+     - 0.053
+   * - clk_ifm
+     - ss_100C_1v60
+     - 1.184
+     - 1.294
      - 0.031
-   * - clk_pix
+     - 0.027
+   * - clk_ifm
+     - tt_025C_1v80
+     - 0.652
+     - 0.704
+     - 0.026
+     - 0.026
+   * - clk_ifm
+     - ff_n40C_1v95
+     - 0.437
+     - 0.467
+     - 0.016
+     - 0.018
+   * - clk_reg
      - ss_100C_1v60
-     - 1.497
-     - 1.723
+     - 1.467
+     - 1.720
+     - 0.173
+     - 0.073
+   * - clk_reg
+     - tt_025C_1v80
+     - 0.813
+     - 0.931
      - 0.094
+     - 0.033
+   * - clk_reg
+     - ff_n40C_1v95
+     - 0.550
+     - 0.619
      - 0.058
-   * - clk_pix
-     - tt_025C_1v80
-     - 0.874
-     - 0.943
-     - 0.044
-     - 0.040
-   * - clk_pix
-     - ff_n40C_1v95
-     - 0.607
-     - 0.636
-     - 0.029
-     - 0.024
-   * - clk_ifm
-     - ss_100C_1v60
-     - 0.667
-     - 0.712
-     - 0.014
-     - 0.004
-   * - clk_ifm
-     - tt_025C_1v80
-     - 0.392
-     - 0.411
-     - 0.014
-     - 0.005
-   * - clk_ifm
-     - ff_n40C_1v95
-     - 0.273
-     - 0.286
-     - 0.011
-     - 0.003
-   * - clk_reg
-     - ss_100C_1v60
-     - 0.901
-     - 0.956
-     - 0.019
-     - 0.009
-   * - clk_reg
-     - tt_025C_1v80
-     - 0.525
-     - 0.552
-     - 0.020
-     - 0.009
-   * - clk_reg
-     - ff_n40C_1v95
-     - 0.371
-     - 0.390
-     - 0.017
-     - 0.008
+     - 0.018
    * - clk_xfer
      - ss_100C_1v60
-     - 1.550
-     - 1.807
-     - 0.074
-     - 0.026
-   * - clk_xfer
-     - tt_025C_1v80
-     - 0.876
-     - 0.965
-     - 0.025
-     - 0.026
-   * - clk_xfer
-     - ff_n40C_1v95
-     - 0.597
-     - 0.646
+     - 1.273
+     - 1.379
+     - 0.033
      - 0.036
-     - 0.030
+   * - clk_xfer
+     - tt_025C_1v80
+     - 0.729
+     - 0.765
+     - 0.015
+     - 0.025
+   * - clk_xfer
+     - ff_n40C_1v95
+     - 0.507
+     - 0.525
+     - 0.017
+     - 0.025
 
 The script counts 5,674 sinks on clk_core (5,658 flops and 16 SRAM clock pins),
 647 on clk_pix, 347 on clk_ifm, 642 on clk_reg and 274 on clk_xfer. For clk_core
-at ss its latest sink is the clk0 pin of bank 1 at 3.088 ns. The script reads
-the latest arrival with the 5% late derate on the hand-off parasitics, and the
-sign-off the mean over flops without derate on its own extraction, so the two
-differ by 0.39 ns (runs/timing_record.rst breaks the gap down). In the
+at ss its latest sink is a flop of the line-start record, behind its gate on the
+free clock, at 3.035 ns. The script reads the latest arrival with the 5% late
+derate on the hand-off parasitics, and the sign-off the mean over flops without
+derate on its own extraction, so the two differ by about 0.27 ns
+(runs/timing_record.rst breaks the gap down). In the
 shift mode more registers sit on port paths, and those of clk_core lie within
-0.074 ns of the mean at ss (sign-off, clocks).
+0.123 ns of the mean at ss (sign-off, clocks).
 
 The chip balances each clock to the sign-off's mean arrival, because the port
 budgets in both SDC files count from the register at that arrival. A chip
 register that exchanges data with the block should see each edge when the block's
 own port registers do, which is the mean arrival after the edge at the block's
-pin (2.70 ns for clk_core at ss). make clock-trees holds the latest sink to the
+pin (2.77 ns for clk_core at ss). make clock-trees holds the latest sink to the
 specification's insertion limits (3.5 ns on clk_core and 3.0 ns on the others),
 which all five trees meet at all three corners, but no port path starts or ends
 there.

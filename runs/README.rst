@@ -147,6 +147,47 @@ reports and the changes that followed.
      - 0
      - 0
      - 0.602
+   * - power_recovery.rst, release 1.1 part (commit 53afcb7)
+     - power and area breakdown, 45.19 mW of standard cells
+     - +1.942
+     - 0
+     - +0.086
+     - 0
+     - 0
+     - 0.602
+   * - shift_hold_exceptions.rst (release 1.1 netlist)
+     - shift hold cells 6 instead of 1,802
+     - +1.932
+     - 0
+     - +0.086
+     - 0
+     - 0
+     - 0.585
+   * - supply_pins_flow.rst (release 1.1 netlist)
+     - grid with full met5 straps, layout and decks pass
+     -
+     -
+     -
+     -
+     - 0
+     -
+   * - reset_trees.rst (release 1.1 netlist)
+     - core reset tree 6 levels
+     - +1.535 (own script)
+     - 0
+     -
+     -
+     - 0
+     - 0.604
+   * - power_recovery.rst, release 1.2 part, and timing_record.rst (flow of
+       commit 1ddff35)
+     - every sign-off check passes but record; 39.47 mW of standard cells
+     - +2.301
+     - 0
+     - +0.092
+     - 0
+     - 0
+     - 0.576
 
 The first sign-off ran on the layout of an earlier flow state, before the final
 hold and tree settings of layout_first.rst. signoff_second.rst is the run on the
@@ -160,5 +201,7 @@ chip's feed points, so the record stays only as history. The pictures are
 lpc_placed.png, lpc_congestion.png and lpc_routed.png of the release 1.0 flow,
 lpc_eco1_routed.png of release 1.1 (the same view, since it hides the grid),
 lpc_eco1_edge.png of the release 1.1 straps at the west edge, and lpc_ir_edge.png
-of the old script's drop map.
+of the old script's drop map. From release 1.2 on, lpc_congestion.png,
+lpc_routed.png and lpc_edge.png show the release 1.2 layout (make handoff
+writes them), and lpc_placed.png the placement of the last make place.
 
