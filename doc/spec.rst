@@ -855,7 +855,7 @@ scan-mode mux to its pins, after the clock trees and before timing repair. Group
 of at most 16 pins and 0.17 pF are merged by distance, a buffer sits at each
 group's centroid, and wires over 700 um get repeaters. The tree keeps each pin's
 polarity, and its cells and nets are dont_touch, so that later repair and sizing
-leave it alone. The core tree has about 1,130 pins and 6 levels.
+leave it alone. In release 1.2 the core tree has 1,128 pins and 7 levels.
 
 
 Power
@@ -865,6 +865,7 @@ The eight macros count at least 6 mW each in the static drop analysis, on top of
 their Liberty power of about 13.8 pJ for each clock edge of each port (4.6 mW for a
 bank and 3.2 mW for a coefficient macro at 82.5 MHz), so the macros carry about
 82 mW. With about 50 mW of standard cells the block takes about 135 mW, or 75 mA at
-1.8 V. A static drop of 3% is 54 mV, which a met4 and met5 grid at a 150 um pitch
+1.8 V. The release 1.2 layout measures 39.5 mW of standard cells and 121.3 mW in
+all on the workload (sign-off, power). A static drop of 3% is 54 mV, which a met4 and met5 grid at a 150 um pitch
 meets with a wide margin. Figures that rest on the macros' typical-only Liberty
 are estimates.
