@@ -188,6 +188,14 @@ reports and the changes that followed.
      - 0
      - 0
      - 0.576
+   * - release_1_2.rst (commit af40220)
+     - SIGNOFF PASS, and at the release bars
+     - +2.301
+     - 0
+     - +0.092
+     - 0
+     - 0
+     - 0.576
 
 The first sign-off ran on the layout of an earlier flow state, before the final
 hold and tree settings of layout_first.rst. signoff_second.rst is the run on the
