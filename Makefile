@@ -6,6 +6,8 @@
 # ones standing, which make has already taken for present.
 
 include tools/tools.mk
+include flow/grades.mk
+export GRADE
 
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
@@ -13,7 +15,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 THREADS ?= 8
-BUILD ?= build/lpc
+BUILD ?= build/$(GRADE)
 STAMPS := $(BUILD)/stamps
 RESULTS := $(BUILD)/orfs/results/sky130hd/lpc/base
 LOGS := $(BUILD)/orfs/logs/sky130hd/lpc/base
@@ -37,18 +39,57 @@ SYNTH_DONT_USE := sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 \
 	sky130_fd_sc_hd__edf*
 
 RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-FUNC_SDC := constraints/lpc_func.sdc
+FUNC_SDC := $($(GRADE)_FUNC_SDC)
 SHIFT_SDC := constraints/lpc_shift.sdc
+DESIGN := $($(GRADE)_DESIGN)
+CONFIG := signoff/$(GRADE).toml
 NETLIST := $(BUILD)/synth/lpc.v
 
 FLOORPLAN_SCRIPTS := flow/config.mk flow/flow_sdc.tcl flow/scan_cells.tcl \
 	flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl flow/tapcell.tcl flow/pdn.tcl flow/supply_pins.tcl flow/floorplan_checks.tcl
 PLACE_SCRIPTS := flow/config.mk flow/scan_cells.tcl flow/scan_stitch.tcl flow/placed.tcl flow/tie_padding.tcl
 
-.PHONY: all synth unit-cells floorplan gplace place ci-flow check-floorplan check-constraints early timing clean FORCE \
+.PHONY: all constraints check-constraints-made synth unit-cells floorplan gplace place ci-flow check-floorplan check-constraints early timing clean FORCE \
 	function equivalence test signoff release cts grt route final views views-check clock-trees routed-timing handoff \
-	power-sources check-power-sources check-supply-pins check-hold-exceptions power-breakdown
+	power-sources check-power-sources check-supply-pins check-hold-exceptions power-breakdown \
+	grade-test grade-signoff grade-release check-footprint
 all: place handoff
+
+# A target followed by a grade's name runs for that grade alone: make place-lpc100,
+# make signoff-lpc100. make signoff, make release and make test run every grade.
+RUN_GRADES ?= $(GRADES)
+define grade_target
+%-$(1):
+	$$(MAKE) --no-print-directory GRADE=$(1) RUN_GRADES=$(1) $$*
+endef
+$(foreach grade,$(GRADES),$(eval $(call grade_target,$(grade))))
+
+# The grade's settings as the flow reads them, rewritten only when they change,
+# so that a stage that uses them is redone for this grade alone
+$(BUILD)/grade.txt: FORCE
+	@mkdir -p $(@D)
+	@printf 'grade %s\nconstraints %s\ndesign %s\nsetup margin %s\n' \
+		$(GRADE) $(FUNC_SDC) $(DESIGN) $($(GRADE)_SETUP_MARGIN) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# lpc100's functional constraints are lpc's with clk_core's period changed;
+# everything else in them derives from it or is the same for both grades. The
+# committed file must equal what this makes.
+LPC100_SDC_HEAD := \# Machair-LPC corrector, functional mode, 100 MHz grade (lpc100)\n\# Made by make constraints from lpc_func.sdc, with clk_core's period alone changed. Do not edit.
+make_lpc100_sdc = sed -e "1s/.*/$(LPC100_SDC_HEAD)/" \
+	-e 's/^set core_period 12\.121$$/set core_period $(lpc100_CORE_PERIOD)/' $(1) > $(2) && \
+	grep -q '^set core_period $(lpc100_CORE_PERIOD)$$' $(2)
+
+constraints/lpc100_func.sdc: constraints/lpc_func.sdc flow/grades.mk
+	$(call make_lpc100_sdc,$<,$@)
+
+constraints: constraints/lpc100_func.sdc
+
+check-constraints-made: constraints/lpc_func.sdc flow/grades.mk
+	@mkdir -p build/made
+	$(call make_lpc100_sdc,$<,build/made/lpc100_func.sdc)
+	cmp constraints/lpc100_func.sdc build/made/lpc100_func.sdc \
+		|| { echo "constraints/lpc100_func.sdc is not made from constraints/lpc_func.sdc: run make constraints"; exit 1; }
 
 # Stamps
 # The recipe rewrites a stamp only when the hash of its inputs has changed, so
@@ -147,7 +188,7 @@ $(RESULTS)/3_place.odb: $(STAMPS)/place.sha
 	rm -f $(RESULTS)/3_4_* $(RESULTS)/3_5_* $(RESULTS)/3_place.*
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
-place: $(RESULTS)/3_place.odb $(BUILD)/placed_timing.rpt runs/lpc_placed.png
+place: $(RESULTS)/3_place.odb $(BUILD)/placed_timing.rpt runs/$(GRADE)_placed.png
 
 # Checks on the placed design: floorplan and scan targets, and each mode's
 # constraints read strictly. Keep-outs are judged on the legal placement, which
@@ -164,20 +205,25 @@ check-constraints: $(RESULTS)/3_place.odb
 	done
 
 early: $(RESULTS)/3_place.odb
-	signoff run signoff/lpc.toml --early $(PLACED_DEF) --out $(BUILD)/early
+	signoff run $(CONFIG) --early $(PLACED_DEF) --out $(BUILD)/early
 
 # Bench on the RTL, with coverage and the mutants
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 function:
-	signoff run signoff/lpc.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/function
+	signoff run $(CONFIG) --only $(FUNCTION_CHECKS) --out $(BUILD)/function
 
 # The placed netlist against the RTL
 equivalence: $(RESULTS)/3_place.odb $(NETLIST)
 	tools/equivalence.sh $(RESULTS)/3_place.odb $(BUILD)/synth
 
-# Landing checks, called by .ci/run
-test: function ci-flow equivalence early
+# Landing checks, called by .ci/run, for every grade
+test: check-constraints-made
+	for grade in $(RUN_GRADES); do \
+		$(MAKE) --no-print-directory GRADE=$$grade grade-test || exit 1; \
+	done
+
+grade-test: function ci-flow equivalence early
 
 ci-flow: check-floorplan check-constraints
 
@@ -186,14 +232,14 @@ $(BUILD)/placed_timing.rpt: $(RESULTS)/3_place.odb scripts/placed_timing.tcl
 	LPC_ODB=$(RESULTS)/3_place.odb LPC_SDC=$(FUNC_SDC) LPC_REPORT=$@ $(PNR) scripts/placed_timing.tcl
 	head -8 $@
 
-runs/lpc_placed.png: $(RESULTS)/3_place.odb scripts/placed_image.tcl
+runs/$(GRADE)_placed.png: $(RESULTS)/3_place.odb scripts/placed_image.tcl
 	LPC_DEF=$(RESULTS)/3_place.def LPC_IMAGE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
 		timeout 600 openroad -exit -no_init -threads $(THREADS) scripts/placed_image.tcl
 
 timing: $(BUILD)/placed_timing.rpt
 
 # Clock trees, with setup and hold repaired at both corners behind them
-CTS_SCRIPTS := flow/config.mk flow/tie_padding.tcl flow/cts.tcl flow/post_cts.tcl flow/flow_sdc.tcl flow/reset_trees.tcl
+CTS_SCRIPTS := $(BUILD)/grade.txt flow/config.mk flow/tie_padding.tcl flow/cts.tcl flow/post_cts.tcl flow/flow_sdc.tcl flow/reset_trees.tcl
 
 $(STAMPS)/cts.sha: $(RESULTS)/3_place.odb $(CTS_SCRIPTS) $(FUNC_SDC) tools/tools.mk $(LAYOUT_SETUP) \
 		$(STAMPS)/tools.txt FORCE
@@ -370,20 +416,20 @@ timing-record: $(foreach corner,$(CORNER_NAMES),$(HANDOFF)/lpc_$(corner).spef) s
 
 # Pictures of the routed layout and of the global routes' congestion. The
 # router draws none, so OpenROAD reads the DEF.
-runs/lpc_routed.png: $(FINAL)/lpc.gds flow/routed_image.tcl
+runs/$(GRADE)_routed.png: $(FINAL)/lpc.gds flow/routed_image.tcl
 	LPC_DEF=$(FINAL)/lpc.def LPC_IMAGE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
 		timeout 600 openroad -exit -no_init -threads $(THREADS) flow/routed_image.tcl
 
-runs/lpc_edge.png: $(FINAL)/lpc.gds flow/edge_image.tcl
+runs/$(GRADE)_edge.png: $(FINAL)/lpc.gds flow/edge_image.tcl
 	LPC_DEF=$(FINAL)/lpc.def LPC_IMAGE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
 		timeout 600 openroad -exit -no_init -threads $(THREADS) flow/edge_image.tcl
 
-runs/lpc_congestion.png: $(RESULTS)/4_cts.odb flow/congestion_image.tcl flow/global_route.tcl
+runs/$(GRADE)_congestion.png: $(RESULTS)/4_cts.odb flow/congestion_image.tcl flow/global_route.tcl
 	LPC_DEF=$(RESULTS)/4_cts.def LPC_IMAGE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
 		timeout 600 openroad -exit -no_init -threads $(THREADS) flow/congestion_image.tcl
 
-handoff: views views-check clock-trees routed-timing timing-record runs/lpc_routed.png runs/lpc_congestion.png \
-	runs/lpc_edge.png
+handoff: views views-check clock-trees routed-timing timing-record runs/$(GRADE)_routed.png \
+	runs/$(GRADE)_congestion.png runs/$(GRADE)_edge.png
 
 # Feed points of the sign-off's drop analysis, at the supply pins' ends on the
 # die edges. The committed list must equal the one generated from the layout.
@@ -394,11 +440,17 @@ check-power-sources: $(FINAL)/lpc.gds scripts/power_sources.py
 	@mkdir -p $(BUILD)/sources
 	$(PYTHON) scripts/power_sources.py $(FINAL)/lpc.def $(BUILD)/sources/lpc_sources.toml
 	cmp -s $(BUILD)/sources/lpc_sources.toml signoff/lpc_sources.toml \
-		|| { echo "signoff/lpc_sources.toml is not the list of the current layout"; exit 1; }
+		|| { echo "signoff/lpc_sources.toml is not the list of $(GRADE)'s layout"; exit 1; }
 
 # Every supply pin of the hand-off abstract open from both edges
 check-supply-pins: $(HANDOFF)/lpc.lef scripts/check_supply_pins.py
 	$(PYTHON_EXE) scripts/check_supply_pins.py $(HANDOFF)/lpc.lef $(TECH_LEF)
+
+# A grade other than lpc drops into lpc's slot: its abstract must give lpc's
+# outline and every pin in the same place with the same shapes, supply pins too
+check-footprint: $(HANDOFF)/lpc.lef scripts/compare_footprints.py
+	if [ "$(GRADE)" = lpc ]; then echo "footprint: lpc is the reference"; \
+	else $(PYTHON) scripts/compare_footprints.py build/lpc/handoff/lpc.lef $(HANDOFF)/lpc.lef; fi
 
 # Every hold exception of the shift constraints ends on the functional D pin of
 # a scan flop that scan_en switches, and starts at another clock's registers
@@ -425,20 +477,34 @@ power-breakdown: $(LAYOUT)/lpc.gds scripts/power_split.tcl scripts/power_breakdo
 # reset alone in four-state simulation, the clock-tree figures, and the
 # floorplan, utilization and aspect-ratio check. Every part runs, so one pass
 # shows every miss.
-signoff: handoff check-floorplan
+signoff: check-constraints-made
 	status=0; \
-	signoff run signoff/lpc.toml --out $(BUILD)/signoff || status=1; \
-	$(MAKE) --no-print-directory check-supply-pins check-power-sources check-hold-exceptions || status=1; \
+	for grade in $(RUN_GRADES); do \
+		$(MAKE) --no-print-directory GRADE=$$grade grade-signoff || status=1; \
+	done; \
+	exit $$status
+
+grade-signoff: handoff check-floorplan
+	status=0; \
+	signoff run $(CONFIG) --out $(BUILD)/signoff || status=1; \
+	$(MAKE) --no-print-directory check-supply-pins check-power-sources check-hold-exceptions check-footprint || status=1; \
 	tools/equivalence.sh $(LAYOUT)/lpc.odb $(BUILD)/synth $(BUILD)/equivalence_final || status=1; \
 	tools/scan_shift.sh $(LAYOUT)/lpc.odb $(LOGS)/3_3_place_gp.log $(BUILD)/scan_shift || status=1; \
-	tools/fourstate_resets.sh || status=1; \
+	tools/fourstate_resets.sh 1 $(BUILD)/fourstate $(DESIGN) $($(GRADE)_BENCH_PERIOD) || status=1; \
 	exit $$status
 
 # The sign-off at the release bars, on the layout that make signoff built.
 # Nothing may be pending, and only the top-level testbench counts for the
 # mutants.
 release:
-	signoff run signoff/lpc.toml --release --out $(BUILD)/release
+	status=0; \
+	for grade in $(RUN_GRADES); do \
+		$(MAKE) --no-print-directory GRADE=$$grade grade-release || status=1; \
+	done; \
+	exit $$status
+
+grade-release:
+	signoff run $(CONFIG) --release --out $(BUILD)/release
 
 clean:
 	rm -rf $(BUILD)

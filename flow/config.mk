@@ -1,8 +1,10 @@
-# Layout settings for lpc, by stage of the flow
+# Layout settings for lpc, by stage of the flow. The grade's own settings come
+# from flow/grades.mk.
 
 LPC_ROOT := $(abspath $(dir $(DESIGN_CONFIG))..)
 LPC_FLOW := $(LPC_ROOT)/flow
-export LPC_BUILD ?= $(LPC_ROOT)/build/lpc
+include $(LPC_FLOW)/grades.mk
+export LPC_BUILD ?= $(LPC_ROOT)/build/$(GRADE)
 
 export DESIGN_NAME = lpc
 export PLATFORM = sky130hd
@@ -11,11 +13,11 @@ export WORK_HOME = $(LPC_BUILD)/orfs
 # Design: the synthesized netlist and the functional constraints
 export VERILOG_FILES = $(LPC_BUILD)/synth/lpc.v
 export SYNTH_NETLIST_FILES = $(LPC_BUILD)/synth/lpc.v
-export SDC_FILE = $(LPC_ROOT)/constraints/lpc_func.sdc
+export SDC_FILE = $(LPC_ROOT)/$($(GRADE)_FUNC_SDC)
 
 # The clock tree stage sources the constraints again, when SDC_FILE is gone,
 # and hold in shift is repaired on the global routes
-export LPC_FUNC_SDC = $(LPC_ROOT)/constraints/lpc_func.sdc
+export LPC_FUNC_SDC = $(LPC_ROOT)/$($(GRADE)_FUNC_SDC)
 export LPC_SHIFT_SDC = $(LPC_ROOT)/constraints/lpc_shift.sdc
 
 # Macros and corners. The SRAMs have a typical view only, which both corners
@@ -77,9 +79,8 @@ export POST_CTS_TCL = $(LPC_FLOW)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 0.1
 
-# Setup is repaired to 1.9 ns of slack at the tree stage, whose estimate reads
-# within 0.1 ns of the sign-off, so that clk_core keeps at least 1.6 ns there.
-export SETUP_SLACK_MARGIN = 1.9
+# Setup is repaired at the tree stage to the grade's margin (flow/grades.mk)
+export SETUP_SLACK_MARGIN = $($(GRADE)_SETUP_MARGIN)
 
 # Global route. Hold in shift and antenna repair, with a margin of our own,
 # follow in a session of their own (flow/shift_hold.tcl).

@@ -1,24 +1,16 @@
-# Machair-LPC corrector: the sign-off settings of the block
-
-design = "design.json"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/lpc_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/lpc_shift.sdc"]
+# Machair-LPC corrector: the sign-off settings that both grades share. Each
+# grade's own file (lpc.toml, lpc100.toml) gives its design description, its
+# modes' constraints and its build folder.
 
 # Run-time copies of the kit's abstracts with a gate area on every input pin, so
 # that the antenna check and repair see the wires into the macros
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef = "build/lpc/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lef = "$build/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
-lef = "build/lpc/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+lef = "$build/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

@@ -1,0 +1,23 @@
+# Machair-LPC corrector, 100 MHz grade (lpc100): the same RTL, outline, pins and
+# supply pins as lpc, with clk_core at 10.000 ns
+include = ["signoff/lpc100.limits.toml", "signoff/lpc_block.toml", "signoff/lpc_sources.toml"]
+
+design = "design_lpc100.json"
+
+[vars]
+build = "build/lpc100"
+final = "build/lpc100/final"
+synth = "build/lpc100/synth"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lpc100_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lpc_shift.sdc"]
+
+[files]
+synth = "$synth/lpc.v"
+def = "$final/lpc.def"
+gds = "$final/lpc.gds"
