@@ -7,13 +7,19 @@
 # first reset (out_data only on unflagged lines). The dump of each run is then read
 # for any signal of the block that was known and goes unknown after the first fall
 # of one of the run's reset pins.
-# Usage: tools/fourstate_resets.sh [SEED [WORK]]
+# Usage: tools/fourstate_resets.sh [SEED [WORK [DESIGN [PERIOD_NS]]]]
+# DESIGN is the grade's design description (design.json by default), and
+# PERIOD_NS the core period of every run (the bench's own default if none).
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 seed=${1:-1}
 work=${2:-build/bench/fourstate}
+design=${3:-design.json}
+period=${4:-}
+period_arg=""
+[ -n "$period" ] && period_arg="+period_ns=$period"
 kit=${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref
 
 for tool in poppy python3 sed; do
@@ -25,7 +31,7 @@ done
 
 cells="$kit/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v"
 primitives="$kit/sky130_fd_sc_hd/verilog/primitives.v"
-for file in design.json "$cells" "$primitives"; do
+for file in "$design" "$cells" "$primitives"; do
   if [ ! -f "$file" ]; then
     echo "fourstate: missing $file" >&2
     exit 1
@@ -45,17 +51,17 @@ for macro in sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 done
 
 # design files, then the bench's, as design.json lists them
-python3 - "$work" > "$work/files.f" <<'EOF'
+python3 - "$work" "$design" > "$work/files.f" <<'EOF'
 import json
 import os
 import sys
 
-design = json.load(open("design.json"))
+design = json.load(open(sys.argv[2]))
 bench = design.get("bench") or {}
 names = list(design["files"]) + list(bench.get("files", []))
 missing = [name for name in names if not os.path.isfile(name)]
 if missing or not bench:
-    sys.exit("fourstate: design.json names missing files or no bench: %s" % " ".join(missing))
+    sys.exit("fourstate: %s names missing files or no bench: %s" % (sys.argv[2], " ".join(missing)))
 print("--timescale %s" % bench.get("timescale", "1ns/1ps"))
 work = sys.argv[1]
 print(os.path.join(work, "sky130_sram_2kbyte_1rw1r_32x512_8.v"))
@@ -174,7 +180,7 @@ for run in "${runs[@]}"; do
   status=0
   poppy sim -f "$work/files.f" -DFUNCTIONAL -DUNIT_DELAY= "$primitives" "$cells" \
     --top lpc_tb --seed "$seed" --threads 4 --build-threads 4 -vcd "$dump" \
-    $plusargs > "$log" 2>&1 || status=$?
+    $plusargs $period_arg > "$log" 2>&1 || status=$?
   verdict=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -n 1 || true)
   if [ "$status" -ne 0 ] || [ "$verdict" != "BENCH PASS" ]; then
     echo "fourstate: $name run fails (exit $status, ${verdict:-no verdict}); see $log"
