@@ -21,3 +21,10 @@ sdc = ["constraints/lpc_shift.sdc"]
 synth = "$synth/lpc.v"
 def = "$final/lpc.def"
 gds = "$final/lpc.gds"
+
+# The fast grade at 10.000 ns with filter settings scaled from an lpc
+# configuration, against the model and against lpc's own correction
+[[extra_bench]]
+top = "lpc_grade_tb"
+files = ["model/lpc_model_pkg.sv", "tb/lpc_tb_pkg.sv", "tb/grade/lpc_grade_tb.sv"]
+plusargs = ["+seed=1"]
