@@ -3,10 +3,11 @@ Design review
 =============
 
 The plan was reviewed twice against the requirements, each time by readers who had
-no part in it and worked concrete cases through it, and the plan of the release 1.1
-supply change was reviewed once more before the change was made. These tables keep
-every fault that the reviews showed, with its failing case, the fix, and the bench
-run or check that covers it. Bench runs are named by their plusargs
+no part in it and worked concrete cases through it. The plans of the release 1.1
+supply change, the release 1.2 recovery and the release 1.3 speed grade were each
+reviewed once more before the work began. These tables keep every fault that the
+reviews showed, with its failing case, the fix, and the bench run or check that
+covers it. Bench runs are named by their plusargs
 (test=NAME). "Four-state reset script" is the four-state simulation of each reset alone
 (tools/fourstate_resets.sh).
 
@@ -317,3 +318,78 @@ changes were made. Rows 26 to 29 keep its four findings.
        area, and is not used.
      - recovery and removal per domain in runs/timing_record.rst; setup per clock
        in the sign-off's slack check
+
+
+Release 1.3 review
+==================
+
+The plan of release 1.3 adds ``lpc100``, a second grade of the block with clk_core
+at 10.000 ns, built from the same RTL and flow. Rows 30 to 34 keep the five
+findings of its review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 9 33 30 24
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - 30
+     - serious
+     - With only the period and the uncertainty changed per grade, the clk_core
+       crossing bounds stay at 12.121 ns on ``lpc100``. After a core stop the
+       core drains the pixel FIFO one entry per 10 ns. A read pointer bit that
+       flips at 0 ns over an 11.8 ns route and the next one, flipping at 10 ns
+       over 1 ns, both reach a clk_pix edge at 11.5 ns, one old and one new, which
+       is neither pointer. The sign-off accepts any bound.
+     - Only the clk_core period is set per grade. The fast grade's functional
+       constraints are made from ``lpc``'s, so the uncertainty, the crossing
+       bounds and the func scan budgets follow the period.
+     - make check-constraints-made (constraints/lpc100_func.sdc made from
+       constraints/lpc_func.sdc by make constraints); the crossing rows of
+       ``lpc100`` in the timing record
+   * - 31
+     - serious
+     - The filter settings count core cycles. MAX_AGE = 1,500 is 18.2 us on
+       ``lpc`` and 15.0 us on ``lpc100``, so a 16 us interferometer pause flags
+       lines on one grade only, and the same GAIN_PITCH corrects 17.5% less pitch
+       at 100 MHz. GAIN_D, which turns a Y error into cycles of delay, is off by
+       the same 17.5%.
+     - The specification states the unit of each setting, GAIN_D included, and
+       the integration notes give both grades' values for the same stage and time
+       constants.
+     - the integration notes, section Filter settings per grade; the grade bench
+       in tb/grade (``lpc100`` at 10 ns with scaled settings, held to ``lpc``'s
+       correction)
+   * - 32
+     - serious
+     - The plan built scan_en as a tree to close ``lpc``'s area item. Its 7,568
+       pins in groups of 16 need at least 473 leaf buffers (about 1,800 um2), so
+       the tree saves at most about 5,400 um2 against the 6,245 um2 miss, and
+       at the reset trees' density it would come out larger than the repair
+       chains. The power and area record names the tree-stage setup margin
+       (about 17,100 um2) as the cause, and no margin between 0 and 1.9 ns was
+       tried.
+     - ``lpc``'s tree-stage margin is set from a trial in that range that keeps
+       +1.6 ns at sign-off. The scan-enable tree is kept only if a trial shows it
+       smaller.
+     - ``lpc``'s cell area and clk_core setup in the release 1.3 record
+   * - 33
+     - minor
+     - At 10.000 ns clk_reg (40 ns) and clk_ifm (50 ns) rise at one fixed core
+       phase in the locked bench, so the soft-reset and settings sweeps see each
+       crossing at one phase only, and their second round repeats the first.
+     - The fast grade's functional runs use 9.95 ns, within the sign-off's 1% and
+       dividing neither period. The workload runs at 10.000 ns.
+     - the runs of design_lpc100.json (+period_ns=9.95 on every functional run,
+       the workload at 10.000 ns)
+   * - 34
+     - minor
+     - The plan held recovery to be independent of the period. It is a next-edge
+       check, so core recovery at ss falls from +7.638 to about +5.58 ns and the
+       core soft reset from +10.869 to about +8.75 ns.
+     - Recovery is budgeted with setup for the fast grade, and the specification
+       says that it loses period.
+     - recovery and removal per domain in the timing record of each grade

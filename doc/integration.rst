@@ -587,6 +587,79 @@ with RUN and STOP at 0, which also restarts a stopped core. The coefficient tabl
 is kept, so software repeats steps 2, 3 and 5.
 
 
+Filter settings per grade
+=========================
+
+``lpc`` and ``lpc100`` run the same RTL, and the filter counts time in core
+cycles (specification, section Line filter). A configuration written for ``lpc``
+therefore gives a different filter on ``lpc100``, and four settings must be scaled
+to keep the same behaviour for the same stage. MAX_AGE, GAIN_PITCH and GAIN_D grow
+by 100/82.5, and GAIN_V shrinks by 82.5/100. Every other setting keeps its value.
+Both grades read the same ID, so software must learn the grade from the chip's
+clock setup.
+
+For example, MAX_AGE = 1,500 on ``lpc`` accepts samples up to 18.2 us old. The
+same 18.2 us on ``lpc100`` is 1,500 x 100/82.5 = 1,818.2 cycles, and the register
+takes 1,818. Written unscaled, 1,500 on ``lpc100`` means 15.0 us, so a 16 us
+pause of the interferometer would flag lines on ``lpc100`` alone.
+
+.. list-table:: Settings for the same stage and time constants
+   :header-rows: 1
+   :widths: 22 18 18 16 26
+
+   * - Setting
+     - ``lpc``
+     - ``lpc100``
+     - Rule
+     - Exact value, rounding
+   * - MAX_AGE
+     - 1,500
+     - 1,818
+     - x 100/82.5
+     - 1,818.18, 1.8 ns short
+   * - MAX_AGE (reset value)
+     - 8,192
+     - 9,930
+     - x 100/82.5
+     - 9,929.70, 3.0 ns long
+   * - GAIN_V
+     - 4,096
+     - 3,379
+     - x 82.5/100
+     - 3,379.20, -0.006%
+   * - GAIN_PITCH
+     - 10,240
+     - 12,412
+     - x 100/82.5
+     - 12,412.12, -0.001%
+   * - GAIN_D
+     - 0x200000
+     - 0x26C9B2
+     - x 100/82.5
+     - 2,542,002.42, below 10^-6
+   * - GAIN_P
+     - 0x400000
+     - 0x400000
+     - unchanged
+     -
+   * - LINE_PIXELS, FRAME_LINES, X0, PITCH, X_ORIGIN, Y_ORIGIN
+     - any
+     - the same
+     - unchanged
+     -
+
+Each value is rounded to the nearest integer. The rounding errors are at most
+half a core cycle on MAX_AGE, less than one step of the stamps, and below 0.01%
+on the gains, so they do not matter.
+GAIN_PITCH = 10,240 suits clk_pix at 66 MHz, since the pitch correction for a
+moving stage is 2^13 times the pixel period over the core period.
+
+Note the ranges. GAIN_PITCH and GAIN_D are signed 24-bit values, so ``lpc``
+values above 6,920,601 have no ``lpc100`` equivalent, and the same holds for
+MAX_AGE above 13,841,202. DELAY_ESTIMATE reads D in 1/256 of a core cycle on both
+grades, so the same delay reads 100/82.5 times higher on ``lpc100``.
+
+
 Scan
 ====
 

@@ -9,8 +9,10 @@ works out where each line really lay and resamples the image onto the ideal grid
 Corrected pixels leave on the east side on clk_core, one per cycle.
 
 The block is the flat sky130hd level ``lpc``. It has five clocks, eight SRAM macros
-and about 40,000 standard cells. Ports and registers are listed in the interface
-description (doc/interface.rst). This document is the specification: it fixes the
+and about 40,000 standard cells. The same RTL is built in two speed grades, ``lpc``
+with clk_core at 82.5 MHz and ``lpc100`` at 100 MHz (section Speed grades), and
+everything below holds for both unless a grade is named. Ports and registers are
+listed in the interface description (doc/interface.rst). This document is the specification: it fixes the
 data formats, the algorithms, the crossing and reset rules, and the floorplan and
 clocking. The reference model under model/ implements the same rules bit for bit.
 
@@ -114,10 +116,10 @@ Number formats
      - as the samples
    * - filter velocity V
      - s32, LSB 2^-32 per cycle
-     - 0.5 pixel per cycle at most
+     - position per core cycle, 0.5 pixel per cycle at most
    * - filter delay D
      - u16.8 held in 32 bits
-     - clamped to 0 .. 2^24 - 1
+     - core cycles, clamped to 0 .. 2^24 - 1
    * - line start x0
      - s12.22, 34 bits
      - held to -512 .. 512 - 2^-22
@@ -175,9 +177,13 @@ Geometry changes only while RUN is 0 and no frame is in flight, so the pixel sid
 reads LINE_PIXELS and FRAME_LINES as static settings.
 
 LINE_PIXELS is even and lies in 128 .. 1,024. FRAME_LINES lies in 4 .. 4,095.
-Consecutive line starts are at least LINE_PIXELS pixels apart. The lower bound on
-the line length keeps the filter ahead of the lines: a line lasts at least 128 clk_pix
-cycles, that is 160 core cycles at 66 MHz, against the filter's 64.
+Consecutive line starts are at least LINE_PIXELS pixels apart. The filter needs up
+to 64 core cycles after each line start, which is 776 ns on ``lpc`` and 640 ns on
+``lpc100``, so two line starts must be at least that far apart. This is also the
+shortest scan flyback that the filter allows, counted from the last line start of
+one scan to the frame start of the next. The lower bound on the line length keeps
+every source above it. A line lasts at least 128 clk_pix cycles, which is 1.94 us
+at 66 MHz, or 160 core cycles on ``lpc`` and 194 on ``lpc100``.
 
 
 Line banks and the line store
@@ -379,10 +385,67 @@ sign rule on the delay follows from the physics: when the stage moves forward an
 the measured position lags the prediction, the delay estimate was too short.
 
 Operand sizes: dt and lag fit in 23 bits, so as 24-bit signed operands they are
-positive. The gains are read as signed 24-bit values. GAIN_P = 2^23 - 1 is almost a
-gain of one. GAIN_V / 2^23 is the inverse of the velocity loop's time constant in
-cycles, so GAIN_V = 1024 corrects the velocity by the error spread over 8,192
-cycles. GAIN_PITCH scales velocity into pitch.
+positive. The gains are read as signed 24-bit values.
+
+Setting units
+-------------
+
+The filter counts time in core cycles. Stamps, dt, age, lag and D are core cycles,
+and V is in pixels (X) or lines (Y) per core cycle. Both grades run the same RTL,
+so every setting that enters the equations together with one of these means
+something different on each grade. Working the units through the equations above
+gives the table below, where E is the position error in pixels or lines and one
+core cycle is 12.121 ns on ``lpc`` and 10.000 ns on ``lpc100``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 44 38
+
+   * - Register
+     - Meaning and unit
+     - On ``lpc100``, for the same behaviour in ns
+   * - MAX_AGE
+     - oldest usable sample, in core cycles
+     - times 100/82.5
+   * - GAIN_P
+     - each line moves P by E x GAIN_P / 2^23, a fraction per line
+     - unchanged
+   * - GAIN_V
+     - each line moves V by E x GAIN_V / 2^23 per core cycle, so 2^23 / GAIN_V
+       is the velocity loop's time constant in core cycles
+     - times 82.5/100
+   * - GAIN_PITCH
+     - pitch moves by V_x x GAIN_PITCH / 2^13, with V_x per core cycle
+     - times 100/82.5
+   * - GAIN_D
+     - each line moves D by E_y x GAIN_D / 2^15 core cycles
+     - times 100/82.5
+   * - DELAY_ESTIMATE (read)
+     - D, in 1/256 core cycle (47.3 ps on ``lpc``, 39.1 ps on ``lpc100``)
+     - reads 100/82.5 times higher for the same delay
+
+GAIN_P = 2^23 - 1 is almost a gain of one. GAIN_V = 1024 spreads the error over
+8,192 core cycles, which is 99.3 us on ``lpc`` and 81.9 us on ``lpc100``.
+
+GAIN_PITCH turns the velocity into a pitch correction. A stage that moves during
+the line travels V_x times the pixel period over the core period in each pixel,
+so GAIN_PITCH = 2^13 x pixel period / core period corrects it. With clk_pix at
+66 MHz that is 10,240 on ``lpc`` and 12,412 on ``lpc100``. The same value written to
+both grades gives 17.5% less pitch correction on ``lpc100``.
+
+GAIN_D changes meaning with the period too, although the error that it scales is
+a position. E_y is held in units of 2^-16 line and D in units of 2^-8 core cycle,
+so mul(E_y, GAIN_D, 23) moves D by E_y x GAIN_D / 2^15 core cycles. The same delay
+correction in ns therefore needs GAIN_D times 100/82.5 on ``lpc100``, and the same
+value gives 17.5% less correction per line there.
+
+The limits of the filter count cycles as well. dt and lag saturate at 2^23 - 1
+cycles (101.7 ms on ``lpc``, 83.9 ms on ``lpc100``), D just below 65,536 cycles
+(794 us and 655 us), and the largest MAX_AGE is 2^24 - 1 cycles (203 ms and
+168 ms). The reset value of MAX_AGE, 8,192 cycles, is 99.3 us on ``lpc`` and
+81.9 us on ``lpc100``. X0, PITCH, X_ORIGIN and Y_ORIGIN are positions and pitch,
+and the counters count lines, so none of them depends on the grade. The
+integration notes give the settings of both grades for the same stage.
 
 A frame start re-primes the position (the flyback between scans breaks the
 recursion) but keeps V and D. A stale frame start does not re-prime: P coasts on
@@ -410,7 +473,9 @@ Throughput
 The predictor issues one pixel per cycle while it holds credits. A line costs the
 column buffer's prefill plus the pipeline depth, about 30 cycles, and the next
 line's prefill overlaps the previous line's tail. A 1,024-pixel line therefore takes
-about 1,060 cycles with out_ready high, against the limit of 1,100.
+about 1,060 cycles with out_ready high, against the limit of 1,100. The limit is the
+same count of core cycles on both grades, so a line may take up to 13.33 us on
+``lpc`` and 11.00 us on ``lpc100``.
 
 The line time is measured from the later of two cycles, the previous output line's
 last pixel on the east port and the cycle at which the last input pixel that the
@@ -749,7 +814,7 @@ Clocking
      - Insertion target
      - Sinks
    * - clk_core
-     - 12.121
+     - 12.121 (``lpc``), 10.000 (``lpc100``)
      - 3.5 ns
      - the root gate, about 5,000 flops, the 16 SRAM clock pins, the free-clock
        logic (stop control, timebase, stamps, filter behind its own gate, output
@@ -858,6 +923,71 @@ polarity, and its cells and nets are dont_touch, so that later repair and sizing
 leave it alone. In release 1.2 the core tree has 1,128 pins and 7 levels.
 
 
+Speed grades
+============
+
+The block comes in two grades that differ only in the clk_core period. ``lpc`` is
+the main grade at 82.5 MHz (12.121 ns), and ``lpc100`` runs at 100 MHz
+(10.000 ns). Both are built from one RTL (top module ``lpc``, TAPS = 4) and one
+flow, and both have the same outline (die 2,090 x 2,926 um), the same pins, pin
+order and supply pins, and therefore the same LEF footprint. ``lpc100`` drops into
+the slot that the chip plans for ``lpc``.
+
+The functional constraints of ``lpc100`` are made from those of ``lpc`` with the
+clk_core period as the only change, and everything that derives from the period
+follows it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 12 12 30
+
+   * - Functional constraint
+     - ``lpc`` (ns)
+     - ``lpc100`` (ns)
+     - Rule
+   * - clk_core period
+     - 12.121
+     - 10.000
+     -
+   * - clk_core setup uncertainty
+     - 0.364
+     - 0.300
+     - 3% of the period
+   * - bound on every path between clk_core and clk_pix, clk_ifm or clk_reg
+     - 12.121
+     - 10.000
+     - one period of the faster clock
+   * - scan_in and scan_out of chains 0 to 5, scan_en and scan_mode
+     - 2.424
+     - 2.000
+     - 20% of the period
+
+The crossing bound must follow the period. After a core stop the core drains the
+pixel FIFO at one entry per core cycle, so two bits of its read pointer can change
+10 ns apart on ``lpc100``. With the bound left at 12.121 ns, one bit on a long
+route and the next on a short one could reach the same clk_pix edge, one old and
+one new, and the pixel side would see a pointer that is neither.
+
+Everything else stays as it is. The interface delays keep their values in ns, so
+the east side keeps 5.5 ns of output delay and 6.0 ns of input delay on
+out_ready, and the block's share of those paths falls from 6.6 and 6.1 ns to 4.5
+and 4.0 ns. The other four clocks, the 50 ps hold uncertainty, the 5.0 ns bound on
+the reset pins, the insertion and skew targets and the shift mode are the same on
+both grades. Scan shift runs at 20 MHz on every clock, so both grades share the
+shift constraints.
+
+Recovery at the clk_core reset pins is checked against the next clk_core edge, so
+it loses period like setup. Hold and removal do not depend on the period.
+
+Software sees the grade only where a figure counts core cycles: the filter
+settings (section Line filter), the filter update and the line time. The
+testbench runs the functional cases of ``lpc100`` at 9.95 ns, within 1% of the
+period, because at 10.000 ns clk_reg (40 ns) and clk_ifm (50 ns) are whole
+multiples of the core period and every crossing would be seen at one core phase.
+The workload, which gives the line time and the activity for power, runs at
+10.000 ns.
+
+
 Power
 =====
 
@@ -869,3 +999,8 @@ bank and 3.2 mW for a coefficient macro at 82.5 MHz), so the macros carry about
 all on the workload (sign-off, power). A static drop of 3% is 54 mV, which a met4 and met5 grid at a 150 um pitch
 meets with a wide margin. Figures that rest on the macros' typical-only Liberty
 are estimates.
+
+On ``lpc100`` every clk_core register and macro port switches 21% more often, so
+the Liberty power of a bank rises to about 5.6 mW and that of a coefficient macro
+to about 3.9 mW. Its workload power is measured from the testbench at 10.000 ns,
+not scaled from ``lpc``.
