@@ -13,10 +13,10 @@ set_extraction_rules_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.open
 # The setting is kept in the database.
 set_signoff_parts -noise_cures 0
 
-# At global route, LPC_ROUTE_REPAIR=failing limits setup repair to the cells of
-# failing paths. Without it the repair resizes thousands of cells on paths that
-# meet: 4,671 cells and 10,176 um2 at lpc's global route with margin 1.7 ns.
-if {[info exists ::env(LPC_ROUTE_REPAIR)] && $::env(LPC_ROUTE_REPAIR) eq "failing"
+# LPC_SETUP_REPAIR=failing limits setup repair to the cells of failing paths.
+# Without it the repair resizes thousands of cells on paths that meet: 4,671
+# cells and 10,176 um2 at lpc's global route with margin 1.7 ns.
+if {[info exists ::env(LPC_SETUP_REPAIR)] && $::env(LPC_SETUP_REPAIR) eq "failing"
     && [info commands lpc_repair_timing_every_path] eq ""} {
   rename repair_timing lpc_repair_timing_every_path
   proc repair_timing {args} {
