@@ -45,14 +45,14 @@ DESIGN := $($(GRADE)_DESIGN)
 CONFIG := signoff/$(GRADE).toml
 NETLIST := $(BUILD)/synth/lpc.v
 
-FLOORPLAN_SCRIPTS := flow/config.mk flow/flow_sdc.tcl flow/scan_cells.tcl \
+FLOORPLAN_SCRIPTS := $(BUILD)/settings/floorplan.txt flow/config.mk flow/flow_sdc.tcl flow/scan_cells.tcl \
 	flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl flow/tapcell.tcl flow/pdn.tcl flow/supply_pins.tcl flow/floorplan_checks.tcl
 PLACE_SCRIPTS := flow/config.mk flow/scan_cells.tcl flow/scan_stitch.tcl flow/placed.tcl flow/tie_padding.tcl
 
 .PHONY: all constraints check-constraints-made synth unit-cells floorplan gplace place ci-flow check-floorplan check-constraints early timing clean FORCE \
 	function equivalence test signoff release cts grt route final views views-check clock-trees routed-timing handoff \
 	power-sources check-power-sources check-supply-pins check-hold-exceptions power-breakdown \
-	grade-test grade-signoff grade-release check-footprint
+	grade-test grade-signoff grade-release check-footprint grade-bench
 all: place handoff
 
 # A target followed by a grade's name runs for that grade alone: make place-lpc100,
@@ -64,12 +64,16 @@ define grade_target
 endef
 $(foreach grade,$(GRADES),$(eval $(call grade_target,$(grade))))
 
-# The grade's settings as the flow reads them, rewritten only when they change,
-# so that a stage that uses them is redone for this grade alone
-$(BUILD)/grade.txt: FORCE
+# The grade's settings that a stage reads, in a file of the stage's own that is
+# rewritten only when they change, so that a new setting redoes that stage of
+# that grade alone
+SETTINGS_floorplan = grade $(GRADE), setup margin at the floorplan $($(GRADE)_FLOORPLAN_SETUP_MARGIN)
+SETTINGS_cts = grade $(GRADE), setup margin $($(GRADE)_SETUP_MARGIN), repair $($(GRADE)_TREE_REPAIR), scan-enable tree $($(GRADE)_SCAN_ENABLE_TREE)
+SETTINGS_grt = grade $(GRADE), setup margin at global route $($(GRADE)_ROUTE_SETUP_MARGIN), repair $($(GRADE)_ROUTE_REPAIR)
+
+$(BUILD)/settings/%.txt: FORCE
 	@mkdir -p $(@D)
-	@printf 'grade %s\nconstraints %s\ndesign %s\nsetup margin %s\n' \
-		$(GRADE) $(FUNC_SDC) $(DESIGN) $($(GRADE)_SETUP_MARGIN) > $@.new
+	@echo '$(SETTINGS_$*)' > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # lpc100's functional constraints are lpc's with clk_core's period changed;
@@ -166,7 +170,7 @@ $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sha
 	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
 	cp $(FUNC_SDC) $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth
-	$(ORFS) do-floorplan
+	$(ORFS) do-floorplan SETUP_SLACK_MARGIN=$($(GRADE)_FLOORPLAN_SETUP_MARGIN)
 
 floorplan: $(RESULTS)/2_floorplan.odb
 
@@ -223,7 +227,14 @@ test: check-constraints-made
 		$(MAKE) --no-print-directory GRADE=$$grade grade-test || exit 1; \
 	done
 
-grade-test: function ci-flow equivalence early
+GRADE_BENCH := $(if $(filter lpc100,$(GRADE)),grade-bench)
+
+grade-test: function ci-flow equivalence early $(GRADE_BENCH)
+
+# The fast grade at 10.000 ns with filter settings scaled from an lpc
+# configuration, against the model and against lpc's correction
+grade-bench:
+	tools/grade_bench.sh $(BUILD)/grade_bench
 
 ci-flow: check-floorplan check-constraints
 
@@ -239,7 +250,8 @@ runs/$(GRADE)_placed.png: $(RESULTS)/3_place.odb scripts/placed_image.tcl
 timing: $(BUILD)/placed_timing.rpt
 
 # Clock trees, with setup and hold repaired at both corners behind them
-CTS_SCRIPTS := $(BUILD)/grade.txt flow/config.mk flow/tie_padding.tcl flow/cts.tcl flow/post_cts.tcl flow/flow_sdc.tcl flow/reset_trees.tcl
+CTS_SCRIPTS := $(BUILD)/settings/cts.txt flow/config.mk flow/tie_padding.tcl flow/cts.tcl flow/post_cts.tcl flow/flow_sdc.tcl flow/reset_trees.tcl \
+	flow/buffer_trees.tcl flow/port_trees.tcl
 
 $(STAMPS)/cts.sha: $(RESULTS)/3_place.odb $(CTS_SCRIPTS) $(FUNC_SDC) tools/tools.mk $(LAYOUT_SETUP) \
 		$(STAMPS)/tools.txt FORCE
@@ -247,13 +259,13 @@ $(STAMPS)/cts.sha: $(RESULTS)/3_place.odb $(CTS_SCRIPTS) $(FUNC_SDC) tools/tools
 
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha
 	rm -f $(RESULTS)/4_*
-	$(ORFS) do-cts
+	LPC_SETUP_REPAIR=$($(GRADE)_TREE_REPAIR) $(ORFS) do-cts
 
 cts: $(RESULTS)/4_cts.odb
 
 # Global route, then hold in scan shift and antenna repair in a session with
 # both modes. Congestion is judged here, before the detailed router runs.
-GRT_SCRIPTS := flow/config.mk flow/tie_padding.tcl flow/global_route.tcl flow/shift_hold.tcl flow/antenna.tcl
+GRT_SCRIPTS := $(BUILD)/settings/grt.txt flow/config.mk flow/tie_padding.tcl flow/global_route.tcl flow/shift_hold.tcl flow/antenna.tcl
 
 $(STAMPS)/grt.sha: $(RESULTS)/4_cts.odb $(GRT_SCRIPTS) $(SHIFT_SDC) tools/tools.mk $(LAYOUT_SETUP) \
 		$(STAMPS)/tools.txt FORCE
@@ -261,7 +273,7 @@ $(STAMPS)/grt.sha: $(RESULTS)/4_cts.odb $(GRT_SCRIPTS) $(SHIFT_SDC) tools/tools.
 
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sha
 	rm -f $(RESULTS)/5_1_*
-	$(ORFS) do-5_1_grt
+	LPC_SETUP_REPAIR=$($(GRADE)_ROUTE_REPAIR) $(ORFS) do-5_1_grt SETUP_SLACK_MARGIN=$($(GRADE)_ROUTE_SETUP_MARGIN)
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/shift_hold.tcl) RUN_LOG_NAME_STEM=5_1_shift_hold
 
 grt: $(RESULTS)/5_1_grt.odb
@@ -491,6 +503,7 @@ grade-signoff: handoff check-floorplan
 	tools/equivalence.sh $(LAYOUT)/lpc.odb $(BUILD)/synth $(BUILD)/equivalence_final || status=1; \
 	tools/scan_shift.sh $(LAYOUT)/lpc.odb $(LOGS)/3_3_place_gp.log $(BUILD)/scan_shift || status=1; \
 	tools/fourstate_resets.sh 1 $(BUILD)/fourstate $(DESIGN) $($(GRADE)_BENCH_PERIOD) || status=1; \
+	$(if $(GRADE_BENCH),tools/grade_bench.sh $(BUILD)/grade_bench || status=1;) \
 	exit $$status
 
 # The sign-off at the release bars, on the layout that make signoff built.

@@ -81,6 +81,7 @@ export HOLD_SLACK_MARGIN = 0.1
 
 # Setup is repaired at the tree stage to the grade's margin (flow/grades.mk)
 export SETUP_SLACK_MARGIN = $($(GRADE)_SETUP_MARGIN)
+export LPC_SCAN_ENABLE_TREE = $($(GRADE)_SCAN_ENABLE_TREE)
 
 # Global route. Hold in shift and antenna repair, with a margin of our own,
 # follow in a session of their own (flow/shift_hold.tcl).

@@ -10,6 +10,13 @@
 #   _DESIGN        design description: the bench's core period and runs
 #   _BENCH_PERIOD  core period of the project's own four-state runs, in ns
 #   _SETUP_MARGIN  setup slack that the tree stage repairs to, in ns
+#   _FLOORPLAN_SETUP_MARGIN  the same for the sizing ahead of placement
+#   _ROUTE_SETUP_MARGIN  the same at global route
+#   _SCAN_ENABLE_TREE  1 builds scan_en as a buffer tree after the clock
+#                  trees, 0 leaves it to the repairs
+#   _TREE_REPAIR, _ROUTE_REPAIR  failing: setup repair at the tree stage or at
+#                  global route changes the cells of failing paths alone; all:
+#                  it may resize any cell
 
 GRADES := lpc lpc100
 GRADE ?= lpc
@@ -18,7 +25,20 @@ GRADE ?= lpc
 lpc_FUNC_SDC := constraints/lpc_func.sdc
 lpc_DESIGN := design.json
 lpc_BENCH_PERIOD := 12.121
-lpc_SETUP_MARGIN := 1.9
+
+# The sign-off's setup slack has read between 0.01 ns below and 0.12 ns above
+# the tree-stage estimate, so 1.7 ns keeps the specification's +1.6 ns. The sizing ahead of placement repairs to the same margin: with none
+# the layout came out 15,000 um2 larger and missed hold by 0.026 ns. Setup
+# repair at global route changes failing paths alone, because with any margin
+# it resized 4,671 cells on paths that met. A scan-enable tree came out 117 um2
+# larger than the repair chains it replaced (runs/speed_grade.rst), so it stays
+# off.
+lpc_SETUP_MARGIN := 1.7
+lpc_FLOORPLAN_SETUP_MARGIN := 1.7
+lpc_ROUTE_SETUP_MARGIN := 0
+lpc_SCAN_ENABLE_TREE := 0
+lpc_TREE_REPAIR := all
+lpc_ROUTE_REPAIR := failing
 
 # lpc100: clk_core at 100 MHz (10.000 ns)
 lpc100_CORE_PERIOD := 10.000
@@ -27,7 +47,16 @@ lpc100_DESIGN := design_lpc100.json
 # 9.95 ns divides neither clk_reg's 40 ns nor clk_ifm's 50 ns, so that their
 # crossings are seen at walking core phases; the workload runs at 10.000 ns.
 lpc100_BENCH_PERIOD := 9.95
-lpc100_SETUP_MARGIN := 1.9
+
+# lpc100 needs 0 ns at sign-off, and 0.3 ns covers more than twice the largest
+# gap seen between the tree-stage estimate and the sign-off. Its area is only
+# recorded, so global route may resize any cell for slack.
+lpc100_SETUP_MARGIN := 0.3
+lpc100_FLOORPLAN_SETUP_MARGIN := 0.3
+lpc100_ROUTE_SETUP_MARGIN := 0
+lpc100_SCAN_ENABLE_TREE := 0
+lpc100_TREE_REPAIR := all
+lpc100_ROUTE_REPAIR := all
 
 ifeq ($(filter $(GRADE),$(GRADES)),)
 $(error GRADE=$(GRADE) is none of $(GRADES))

@@ -10,14 +10,19 @@ estimate_parasitics -placement
 # buffer nets that are about to be rebuilt. The trees are dont_touch from here on.
 source [file join [file dirname [info script]] reset_trees.tcl]
 
-# The repairs leave the nets of a port under case analysis alone, and scan_mode
-# reaches the clock gates and reset muxes across the die, at 0.79 ns of slew
-# against the 0.5 ns limit. Its tree is buffered here with the case freed, with
-# a third of the limit in hand, since the estimate read 0.2 ns low on its long
-# wires.
+# scan_mode reaches the clock gates and reset muxes across the die, and the
+# repairs leave a port under case analysis alone. Its tree is built here, with
+# the case freed so that its slews are timed. A repair of every net with a 35%
+# slew margin did this before, and added 2,266 buffers that the timing repair
+# then mostly took out again.
+source [file join [file dirname [info script]] port_trees.tcl]
 unset_case_analysis [get_ports scan_mode]
-repair_design -slew_margin 35 -max_wire_length 400
+port_tree scan_mode
 set_case_analysis 0 [get_ports scan_mode]
+if {$::env(LPC_SCAN_ENABLE_TREE)} {
+  port_tree scan_en
+}
+repair_design
 
 # Setup and hold at both corners, hold with HOLD_SLACK_MARGIN in hand
 repair_timing_helper
