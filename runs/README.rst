@@ -196,6 +196,30 @@ reports and the changes that followed.
      - 0
      - 0
      - 0.576
+   * - speed_grade.rst, ``lpc100`` first placement (release 1.2 netlist)
+     - detailed placement at 10 ns
+     - -0.080
+     - -0.247
+     -
+     -
+     -
+     - 0.564 (movable)
+   * - speed_grade.rst, ``lpc100`` (commit d7292ae)
+     - sign-off slack and electrical
+     - +1.075
+     - 0
+     - +0.087
+     -
+     -
+     - 0.577
+   * - speed_grade.rst, ``lpc`` (commit d7292ae)
+     - sign-off slack and electrical
+     - +2.064
+     - 0
+     - +0.085
+     -
+     -
+     - 0.570
 
 The first sign-off ran on the layout of an earlier flow state, before the final
 hold and tree settings of layout_first.rst. signoff_second.rst is the run on the
@@ -210,6 +234,8 @@ lpc_placed.png, lpc_congestion.png and lpc_routed.png of the release 1.0 flow,
 lpc_eco1_routed.png of release 1.1 (the same view, since it hides the grid),
 lpc_eco1_edge.png of the release 1.1 straps at the west edge, and lpc_ir_edge.png
 of the old script's drop map. From release 1.2 on, lpc_congestion.png,
-lpc_routed.png and lpc_edge.png show the release 1.2 layout (make handoff
-writes them), and lpc_placed.png the placement of the last make place.
+lpc_routed.png and lpc_edge.png show the layout of the current release (make
+handoff writes them), and lpc_placed.png the placement of the last make place.
+The lpc100_*.png pictures are the same views of the 100 MHz grade (make
+handoff-lpc100).
 
