@@ -1,15 +1,29 @@
 name,figure,value
 lpc,bench_line_cycles,1044
-lpc,cell_area_um2,576245
+lpc,cell_area_um2,570063
 lpc,core_area_um2,6.0583e+06
 lpc,die_area_um2,6.11534e+06
-lpc,excepted_endpoints,2408
+lpc,excepted_endpoints,2410
 lpc,exceptions,31
-lpc,hold_slack_ns,0.091673
+lpc,hold_slack_ns,0.085228
 lpc,max_delays_ns,82.272
 lpc,period_ns,12.121
-lpc,power_mw,121.32
-lpc,setup_slack_ns,2.30108
+lpc,power_mw,120.987
+lpc,setup_slack_ns,2.06445
 lpc,synth_cells,38346
-lpc,timed_endpoints,34741
-lpc,wire_length_um,3.09305e+06
+lpc,timed_endpoints,34764
+lpc,wire_length_um,3.09828e+06
+lpc100,bench_line_cycles,1044
+lpc100,cell_area_um2,576978
+lpc100,core_area_um2,6.0583e+06
+lpc100,die_area_um2,6.11534e+06
+lpc100,excepted_endpoints,2410
+lpc100,exceptions,31
+lpc100,hold_slack_ns,0.087499
+lpc100,max_delays_ns,70.151
+lpc100,period_ns,10
+lpc100,power_mw,133.184
+lpc100,setup_slack_ns,1.07447
+lpc100,synth_cells,40519
+lpc100,timed_endpoints,34764
+lpc100,wire_length_um,3.16539e+06
