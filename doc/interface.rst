@@ -22,7 +22,7 @@ Ports
    * - clk_core
      - in
      -
-     - main clock, 82.5 MHz, never stopped outside the block
+     - main clock, 82.5 MHz (``lpc``) or 100 MHz (``lpc100``), never stopped outside the block
    * - rst_core_n
      - in
      - async
