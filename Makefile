@@ -385,9 +385,9 @@ $(BUILD)/clock_trees.rpt: $(foreach corner,$(CORNER_NAMES),$(HANDOFF)/lpc_$(corn
 		scripts/clock_tree_report.tcl $(FUNC_SDC) $(SHIFT_SDC)
 	@printf "%-13s %-6s %-9s %6s %9s %6s %10s %10s  %s\n" corner mode clock sinks insertion skew "sink slew" "tree slew" verdict > $@.new
 	status=0; \
-	for corner in $(CORNER_NAMES); do for mode in func shift; do \
+	for corner in $(CORNER_NAMES); do for mode_sdc in func:$(FUNC_SDC) shift:$(SHIFT_SDC); do mode=$${mode_sdc%%:*}; sdc=$${mode_sdc#*:}; \
 		LPC_ODB=$(LAYOUT)/lpc.odb LPC_LIBS="$(CELL_LIB_DIR)/sky130_fd_sc_hd__$$corner.lib $(SRAM_LIBS)" \
-			LPC_SPEF=$(HANDOFF)/lpc_$$corner.spef LPC_SDC=constraints/lpc_$$mode.sdc LPC_CORNER=$$corner \
+			LPC_SPEF=$(HANDOFF)/lpc_$$corner.spef LPC_SDC=$$sdc LPC_CORNER=$$corner \
 			LPC_MODE=$$mode LPC_REPORT=$@.new $(PNR) scripts/clock_tree_report.tcl \
 			> $(BUILD)/clock_trees_$${corner}_$$mode.log 2>&1 || { status=1; tail -8 $(BUILD)/clock_trees_$${corner}_$$mode.log; }; \
 	done; done; \
@@ -401,9 +401,9 @@ $(BUILD)/routed_timing.rpt: $(HANDOFF)/lpc_ss_100C_1v60.spef $(HANDOFF)/lpc_ff_n
 		$(FUNC_SDC) $(SHIFT_SDC)
 	@printf "%-13s %-6s %-13s %-5s %9s %10s %7s\n" corner mode group check "worst" "failing" count > $@.new
 	rm -f $@.new.paths
-	for corner in ss_100C_1v60 ff_n40C_1v95; do for mode in func shift; do \
+	for corner in ss_100C_1v60 ff_n40C_1v95; do for mode_sdc in func:$(FUNC_SDC) shift:$(SHIFT_SDC); do mode=$${mode_sdc%%:*}; sdc=$${mode_sdc#*:}; \
 		LPC_ODB=$(LAYOUT)/lpc.odb LPC_LIBS="$(CELL_LIB_DIR)/sky130_fd_sc_hd__$$corner.lib $(SRAM_LIBS)" \
-			LPC_SPEF=$(HANDOFF)/lpc_$$corner.spef LPC_SDC=constraints/lpc_$$mode.sdc LPC_CORNER=$$corner \
+			LPC_SPEF=$(HANDOFF)/lpc_$$corner.spef LPC_SDC=$$sdc LPC_CORNER=$$corner \
 			LPC_MODE=$$mode LPC_REPORT=$@.new $(PNR) flow/routed_timing.tcl > $(BUILD)/routed_timing_$${corner}_$$mode.log 2>&1; \
 	done; done
 	mv $@.new.paths $@.paths
@@ -419,9 +419,9 @@ TIMING_RECORD := $(BUILD)/timing_record
 
 timing-record: $(foreach corner,$(CORNER_NAMES),$(HANDOFF)/lpc_$(corner).spef) scripts/timing_record.tcl \
 		$(FUNC_SDC) $(SHIFT_SDC)
-	for corner in $(CORNER_NAMES); do for mode in func shift; do \
+	for corner in $(CORNER_NAMES); do for mode_sdc in func:$(FUNC_SDC) shift:$(SHIFT_SDC); do mode=$${mode_sdc%%:*}; sdc=$${mode_sdc#*:}; \
 		LPC_ODB=$(LAYOUT)/lpc.odb LPC_LIBS="$(CELL_LIB_DIR)/sky130_fd_sc_hd__$$corner.lib $(SRAM_LIBS)" \
-			LPC_SPEF=$(HANDOFF)/lpc_$$corner.spef LPC_SDC=constraints/lpc_$$mode.sdc LPC_CORNER=$$corner \
+			LPC_SPEF=$(HANDOFF)/lpc_$$corner.spef LPC_SDC=$$sdc LPC_CORNER=$$corner \
 			LPC_MODE=$$mode LPC_OUT=$(TIMING_RECORD) $(PNR) scripts/timing_record.tcl \
 			> $(TIMING_RECORD)_$${corner}_$$mode.log 2>&1 || { tail -3 $(TIMING_RECORD)_$${corner}_$$mode.log; exit 1; }; \
 	done; done
