@@ -6,22 +6,29 @@ The corrector is a hard sky130hd block of 2090 x 2926 um. It sits between the
 detector front end on its west side and the defect detector on its east side, and
 the statistics bus passes through it from north to south. Signals use met1 to
 met4, and the power grid ends in met5 straps, which are the block's supply pins.
-The views are those of release 1.2, the layout that make builds from commit
-1ddff35. Its power grid step draws the supply straps and pins out to the die
-edges itself, so there is no supply ECO, and make handoff writes the views from
-build/lpc/final. Pins and outline are those of release 1.1. Every figure on this
-page names the run or report that gave it. The power, current, drop and clock-tree
-figures come from the sign-off run and make clock-trees of the release 1.2 layout
-(commit 1ddff35). The port budget and views figures further down are those of the
-release run of release 1.1 (commit 53afcb7); the ports, their constraints and the
-view scripts did not change.
+
+The block comes in two speed grades, built from one RTL and one flow,
+``lpc`` with clk_core at 82.5 MHz (12.121 ns) and ``lpc100`` at 100 MHz
+(10.000 ns). The views are those of release 1.3, the layouts that make builds
+from commit d7292ae. make handoff writes ``lpc``'s views to build/lpc/handoff,
+and make handoff-lpc100 writes ``lpc100``'s to build/lpc100/handoff. Both grades
+share the outline, the signal pins and their order, and the supply pins, so one
+footprint serves either. Their hand-off LEF files agree on all 500 pins, and
+these are the pins of releases 1.1 and 1.2. The power grid step draws the supply
+straps and pins out to the die edges itself, so there is no supply ECO.
+
+Every figure on this page names the run or report that gave it. Power, current,
+drop, slack and clock arrival come from the sign-off run of each grade on its
+release 1.3 layout, the tree figures from make clock-trees on the same layouts.
+Where a figure differs between the grades, both are given.
 
 
 Hand-off views
 ==============
 
-make handoff writes the views to build/lpc/handoff/. The run records stay with
-the block's repository under runs/.
+make handoff writes ``lpc``'s views to build/lpc/handoff/, and make
+handoff-lpc100 writes ``lpc100``'s under the same names to build/lpc100/handoff/.
+The run records stay with the block's repository under runs/.
 
 .. list-table::
    :header-rows: 1
@@ -34,23 +41,25 @@ the block's repository under runs/.
      - the routed block with its metal fill in the top cell, the kit's SRAM
        layouts merged, and the pin shapes also drawn as metal so that a wire
        from the chip ends on metal
-     - the release 1.2 layout
+     - the grade's release 1.3 layout
    * - lpc.lef
      - outline, signal pins, the vccd1 and vssd1 straps, an obstruction over the
        whole outline on every layer up to met4, and on met5 everywhere but over
        the supply pins
-     - the release 1.2 layout
+     - the grade's release 1.3 layout, the same for both grades
    * - lpc.v
      - final netlist of the routed block, scan chains stitched
-     - the release 1.2 layout
+     - the grade's release 1.3 layout
    * - lpc_ss_100C_1v60.lib, lpc_tt_025C_1v80.lib, lpc_ff_n40C_1v95.lib
-     - extracted timing model of the functional mode
+     - extracted timing model of the functional mode at the grade's clk_core
+       period
      - one corner each, with the SRAMs' typical view at all three
    * - lpc_ss_100C_1v60.spef, lpc_tt_025C_1v80.spef, lpc_ff_n40C_1v95.spef
      - parasitics of the routed block
      - RC max, nominal and min
    * - lpc_func.sdc, lpc_shift.sdc
-     - each mode's constraints as the timer reads them with the trees built
+     - each mode's constraints as the timer reads them with the trees built,
+       lpc_func.sdc with the grade's clk_core period
      - written at ss
    * - xfer_pin_order.txt
      - the pass-through pins with their coordinates
@@ -68,10 +77,11 @@ reference pin of each input and output delay instead, and need no helper at the
 chip level.
 
 make views-check reads the LEF and each Liberty view back, one corner a session,
-as the chip will. They agree on all 498 signal pins at all three corners. The
-sign-off ran 236 DRC rules on the GDS with no marker and found LVS clean, with the
-SRAMs as black boxes (sign-off, drc and lvs). It did not check metal density,
-which the chip's check will be the first to see.
+as the chip will. They agree on all 498 signal pins at all three corners in both
+grades (build/lpc/views_check.rpt and build/lpc100/views_check.rpt). The
+sign-off of each grade ran 236 DRC rules on the GDS with no marker and found LVS
+clean, with the SRAMs as black boxes (sign-off, drc and lvs). It did not check
+metal density, which the chip's check will be the first to see.
 
 
 Placement and pins
@@ -177,52 +187,72 @@ wires in the table lie under the obstruction. They are fed through met4 and need
 no connection from the chip. Note that the short vccd1 wire lies 3.6 um above the
 vssd1 pin at y = 642.14 um, inside the obstruction.
 
-The workload takes 121.3 mW at tt_025C_1v80, of which 81.9 mW are the eight SRAMs
-(sign-off of the release 1.2 layout, power). That is about 67 mA on each rail at
-1.80 V. The sign-off feeds each rail at both ends of every pin, on the die edge,
-and reads the current that enters at each end from its drop analysis
-(scripts/edge_current.py on ir/NET.current.csv):
+On the workload at tt_025C_1v80, ``lpc`` takes 121.0 mW, of which 81.9 mW are the
+eight SRAMs as the sign-off counts them (their Liberty power and 6 mW each) and
+39.1 mW the standard cells. ``lpc100`` takes 133.2 mW, of which 89.0 mW are the
+SRAMs and 44.2 mW the standard cells (sign-off of each grade, power). It draws
+12.2 mW more because it runs clk_core at 10 ns, so its clk_core registers and
+macro ports switch 21% more often. That is about 67 mA on each rail at 1.80 V
+for ``lpc`` and 74 mA for ``lpc100``. The sign-off feeds each
+rail at both ends of every pin, on the die edge, and reads the current that
+enters at each end from its drop analysis (scripts/edge_current.py on
+ir/NET.current.csv):
 
-.. list-table:: Current per edge, both edges fed (release 1.2 sign-off, ir)
+.. list-table:: Current per edge, both edges fed (sign-off of each grade, ir)
    :header-rows: 1
-   :widths: 20 20 20 20 20
+   :widths: 14 14 16 16 20 20
 
-   * - Rail
+   * - Grade
+     - Rail
      - West (mA)
      - East (mA)
      - Feeds, west and east
      - Largest at one end (mA)
-   * - vccd1
+   * - ``lpc``
+     - vccd1
      - 32.90
-     - 34.50
+     - 34.31
      - 19 and 19
-     - 3.72
-   * - vssd1
-     - 35.57
-     - 31.83
+     - 3.73
+   * - ``lpc``
+     - vssd1
+     - 35.54
+     - 31.68
      - 20 and 20
-     - 5.17
+     - 5.14
+   * - ``lpc100``
+     - vccd1
+     - 36.25
+     - 37.74
+     - 19 and 19
+     - 4.07
+   * - ``lpc100``
+     - vssd1
+     - 39.17
+     - 34.82
+     - 20 and 20
+     - 5.71
 
-The largest current at one end is a third of what a 1.6 um met5 strap may carry
-(16.3 mA by the technology LEF's DCCURRENTDENSITY). With one edge fed, that edge
-carries all 67 mA, and the drop has not been measured for that case.
+The largest current at one end is about a third of what a 1.6 um met5 strap may
+carry (16.3 mA by the technology LEF's DCCURRENTDENSITY). With one edge fed, that
+edge carries all 67 or 74 mA, and the drop has not been measured for that case.
 
-.. list-table:: Static drop, fed at the pin ends on both edges
+.. list-table:: Static drop, fed at the pin ends on both edges (sign-off, ir)
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 28 36 36
 
    * - Layout
      - vccd1
      - vssd1
-     - Run
-   * - release 1.2
-     - 0.786% (14.2 mV), at a clk_pix tree buffer
-     - 0.851% (15.3 mV), at an SRAM of the coefficient table
-     - sign-off of the release 1.2 layout, ir
-   * - release 1.1, for comparison
-     - 0.818% (14.7 mV)
-     - 0.865% (15.6 mV)
-     - release run of release 1.1, ir
+   * - ``lpc``, release 1.3
+     - 0.759% (13.7 mV), at a logic cell
+     - 0.849% (15.3 mV), at an SRAM of the coefficient table
+   * - ``lpc100``, release 1.3
+     - 0.870% (15.7 mV), at a buffer of the gated clk_core tree
+     - 0.929% (16.7 mV), at the same SRAM
+   * - ``lpc``, release 1.2, for comparison
+     - 0.786% (14.2 mV)
+     - 0.851% (15.3 mV)
 
 The specification allows the block 3% per rail (54 mV). The chip's own drop up to
 the die edge adds to the block's, and the chip's budget must leave the block its
@@ -243,7 +273,7 @@ The five clocks are asynchronous to each other in the functional mode.
      - At the chip level
      - Port budgets count from
    * - clk_core
-     - 12.121
+     - 12.121 on ``lpc``, 10.000 on ``lpc100``
      - never stopped, since the block stops its core logic itself behind a root
        gate on CONTROL.STOP
      - mean arrival
@@ -277,9 +307,10 @@ the 16 SRAM clock pins of clk_core included. It reads the late arrival of the
 clock edge at each pin, reports the latest as the insertion and the spread from
 the earliest to the latest as the skew. The trees are the same in both modes, and
 both runs give equal figures for func and shift at each corner. The table
-therefore gives each once, with the port registers of the functional mode.
+therefore gives each once, with the port registers of the functional mode, as
+``lpc`` / ``lpc100``.
 
-.. list-table:: Clock trees, func and shift
+.. list-table:: Clock trees, func and shift, ``lpc`` / ``lpc100``
    :header-rows: 1
    :widths: 12 16 18 18 16 20
 
@@ -291,113 +322,117 @@ therefore gives each once, with the port registers of the functional mode.
      - Port registers off the mean (ns), func, sign-off, clocks
    * - clk_core
      - ss_100C_1v60
-     - 2.770
-     - 3.035
-     - 0.248
-     - 0.123
+     - 2.765 / 2.768
+     - 3.083 / 3.162
+     - 0.289 / 0.312
+     - 0.121 / 0.118
    * - clk_core
      - tt_025C_1v80
-     - 1.572
-     - 1.658
-     - 0.128
-     - 0.077
+     - 1.571 / 1.562
+     - 1.685 / 1.694
+     - 0.173 / 0.149
+     - 0.092 / 0.059
    * - clk_core
      - ff_n40C_1v95
-     - 1.074
-     - 1.115
-     - 0.083
-     - 0.039
+     - 1.069 / 1.061
+     - 1.121 / 1.119
+     - 0.115 / 0.089
+     - 0.056 / 0.032
    * - clk_pix
      - ss_100C_1v60
-     - 1.810
-     - 2.097
-     - 0.159
-     - 0.126
+     - 2.093 / 1.707
+     - 2.394 / 1.910
+     - 0.213 / 0.137
+     - 0.107 / 0.077
    * - clk_pix
      - tt_025C_1v80
-     - 1.028
-     - 1.155
-     - 0.092
-     - 0.092
+     - 1.188 / 0.984
+     - 1.302 / 1.036
+     - 0.114 / 0.047
+     - 0.077 / 0.043
    * - clk_pix
      - ff_n40C_1v95
-     - 0.702
-     - 0.769
-     - 0.050
-     - 0.053
+     - 0.808 / 0.676
+     - 0.860 / 0.691
+     - 0.069 / 0.018
+     - 0.049 / 0.015
    * - clk_ifm
      - ss_100C_1v60
-     - 1.184
-     - 1.294
-     - 0.031
-     - 0.027
+     - 1.114 / 1.166
+     - 1.209 / 1.248
+     - 0.030 / 0.018
+     - 0.008 / 0.022
    * - clk_ifm
      - tt_025C_1v80
-     - 0.652
-     - 0.704
-     - 0.026
-     - 0.026
+     - 0.610 / 0.648
+     - 0.658 / 0.689
+     - 0.030 / 0.017
+     - 0.017 / 0.020
    * - clk_ifm
      - ff_n40C_1v95
-     - 0.437
-     - 0.467
-     - 0.016
-     - 0.018
+     - 0.408 / 0.439
+     - 0.436 / 0.463
+     - 0.020 / 0.010
+     - 0.012 / 0.012
    * - clk_reg
      - ss_100C_1v60
-     - 1.467
-     - 1.720
-     - 0.173
-     - 0.073
+     - 1.445 / 1.401
+     - 1.638 / 1.545
+     - 0.138 / 0.057
+     - 0.061 / 0.044
    * - clk_reg
      - tt_025C_1v80
-     - 0.813
-     - 0.931
-     - 0.094
-     - 0.033
+     - 0.813 / 0.784
+     - 0.894 / 0.848
+     - 0.068 / 0.037
+     - 0.033 / 0.039
    * - clk_reg
      - ff_n40C_1v95
-     - 0.550
-     - 0.619
-     - 0.058
-     - 0.018
+     - 0.551 / 0.533
+     - 0.597 / 0.563
+     - 0.047 / 0.019
+     - 0.024 / 0.021
    * - clk_xfer
      - ss_100C_1v60
-     - 1.273
-     - 1.379
-     - 0.033
-     - 0.036
+     - 1.446 / 1.513
+     - 1.569 / 1.740
+     - 0.015 / 0.016
+     - 0.026 / 0.034
    * - clk_xfer
      - tt_025C_1v80
-     - 0.729
-     - 0.765
-     - 0.015
-     - 0.025
+     - 0.838 / 0.883
+     - 0.874 / 0.957
+     - 0.023 / 0.019
+     - 0.031 / 0.025
    * - clk_xfer
      - ff_n40C_1v95
-     - 0.507
-     - 0.525
-     - 0.017
-     - 0.025
+     - 0.581 / 0.612
+     - 0.595 / 0.645
+     - 0.032 / 0.021
+     - 0.034 / 0.021
 
 The script counts 5,674 sinks on clk_core (5,658 flops and 16 SRAM clock pins),
-647 on clk_pix, 347 on clk_ifm, 642 on clk_reg and 274 on clk_xfer. For clk_core
-at ss its latest sink is a flop of the line-start record, behind its gate on the
-free clock, at 3.035 ns. The script reads the latest arrival with the 5% late
-derate on the hand-off parasitics, and the sign-off the mean over flops without
-derate on its own extraction, so the two differ by about 0.27 ns
-(runs/timing_record.rst breaks the gap down). In the
-shift mode more registers sit on port paths, and those of clk_core lie within
-0.123 ns of the mean at ss (sign-off, clocks).
+647 on clk_pix, 347 on clk_ifm, 642 on clk_reg and 274 on clk_xfer, on both
+grades. For clk_core at ss the latest sink is a flop on both grades, at 3.083 ns
+on ``lpc`` and 3.162 ns on ``lpc100``. The script reads the latest arrival with
+the 5% late derate on the hand-off parasitics, and the sign-off the mean over
+flops without derate on its own extraction, so the two differ by about 0.32 ns
+on ``lpc`` and 0.39 ns on ``lpc100`` (run record "Timing record of the release
+1.3 layouts", section Clock trees). In the shift mode more registers sit on port
+paths. Those of clk_core lie within 0.121 ns (``lpc``) and 0.118 ns (``lpc100``)
+of the mean at ss, and those of clk_pix within 0.170 and 0.092 ns (sign-off,
+clocks).
 
 The chip balances each clock to the sign-off's mean arrival, because the port
 budgets in both SDC files count from the register at that arrival. A chip
 register that exchanges data with the block should see each edge when the block's
 own port registers do, which is the mean arrival after the edge at the block's
-pin (2.77 ns for clk_core at ss). make clock-trees holds the latest sink to the
-specification's insertion limits (3.5 ns on clk_core and 3.0 ns on the others),
-which all five trees meet at all three corners, but no port path starts or ends
-there.
+pin (2.765 ns on ``lpc`` and 2.768 ns on ``lpc100`` for clk_core at ss). make
+clock-trees holds the latest sink to the specification's insertion limits
+(3.5 ns on clk_core and 3.0 ns on the others), which all five trees meet at all
+three corners on both grades, but no port path starts or ends there. On the
+clocks that the chip balances, the two grades' mean arrivals differ by at most
+0.067 ns (clk_xfer at ss).
 
 clk_pix is the exception. Its budget counts from the clk_pix pin, so the chip
 routes clk_pix and pix_* from the front end with matched delays and does not
@@ -466,7 +501,7 @@ cells and nets and 10% on the SRAMs' own arcs.
    * - scan controls
      - scan_en, scan_mode
      - clk_core
-     - 2.424
+     - 2.424 on ``lpc``, 2.000 on ``lpc100``
      -
      - mean
 
@@ -476,10 +511,79 @@ register. "Mean" is the clock's mean arrival in the block, as in the clock table
 For the pixels the edge is the one at the clk_pix pin. pix_* must arrive at most
 7.0 ns after the clk_pix edge at the block's pins and never before it.
 
-The tightest hold at a port is at the interferometer inputs, +0.086 ns at ff
-(ifm_y[2], sign-off, slack). The chip's ifm_* paths must therefore not be faster
-than the 0 ns minimum. The tightest output setup is +2.59 ns, at
-xfer_out_data[79] at ss (sign-off, slack).
+The budgets are the same on both grades. The east side keeps its 6.0 and
+5.5 ns at the faster clk_core, so on ``lpc100`` the block's share of those
+paths is 2.121 ns smaller. The table gives the worst slack of each interface in
+the functional mode, setup at ss and hold at ff, from the sign-off's
+per-endpoint table of each grade (run record "Timing record of the release 1.3
+layouts", section Port budgets).
+
+.. list-table:: Worst slack by interface, functional mode (ns)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Interface
+     - Setup, ss, ``lpc``
+     - Setup, ss, ``lpc100``
+     - Hold, ff, ``lpc``
+     - Hold, ff, ``lpc100``
+   * - west pixels in
+     - 4.521
+     - 4.518
+     - 0.391
+     - 0.333
+   * - interferometer in
+     - 27.168
+     - 27.178
+     - 0.091
+     - 0.087
+   * - register port in
+     - 14.860
+     - 13.813
+     - 0.132
+     - 0.139
+   * - register port out
+     - 19.172
+     - 19.092
+     - 0.247
+     - 0.296
+   * - east pixels out
+     - 4.312
+     - 2.107
+     - 0.368
+     - 0.318
+   * - east out_ready in
+     - 2.220
+     - 1.084
+     - 0.184
+     - 0.202
+   * - pass-through in
+     - 2.803
+     - 3.025
+     - 0.105
+     - 0.093
+   * - pass-through out
+     - 2.971
+     - 1.975
+     - 0.319
+     - 0.397
+   * - scan in
+     - 5.456
+     - 5.683
+     - 0.085
+     - 0.099
+   * - scan out
+     - 3.967
+     - 2.615
+     - 0.868
+     - 0.951
+
+The tightest holds at ports are scan_in[3] (+0.085 ns) and ifm_valid
+(+0.091 ns) on ``lpc``, and ifm_valid (+0.087 ns) and xfer_in_data[63]
+(+0.093 ns) on ``lpc100``, all at ff. The chip's paths to scan_in, ifm_* and
+xfer_in_* must therefore not be faster than the 0 ns minimum. The tightest
+output setup is at the pass-through, +2.971 ns at xfer_out_data[67] on ``lpc``
+and +1.975 ns at xfer_out_ctrl[6] on ``lpc100``, at ss (sign-off, slack).
 
 The reset pins carry no budget in the functional mode. Each is asserted
 asynchronously and reaches only its domain's synchronizer, and the constraints hold
@@ -506,7 +610,7 @@ soft reset for the other four domains.
      - Reported in STATUS
    * - rst_core_n
      - clk_core
-     - 4 cycles, 48.5 ns
+     - 4 cycles, 48.5 ns on ``lpc`` and 40 ns on ``lpc100``
      - SOFT_RESET.CORE, bit 0
      - CORE_RESET, bit 1
    * - rst_pix_n
@@ -663,7 +767,8 @@ grades, so the same delay reads 100/82.5 times higher on ``lpc100``.
 Scan
 ====
 
-Ten mux-D chains hold all 7,568 flops and never mix clocks. The flow stitches
+Ten mux-D chains hold all 7,568 flops and never mix clocks, with the same
+lengths on both grades. The flow stitches
 them by location after the first global placement. Chain i runs from scan_in[i]
 to scan_out[i].
 
@@ -696,12 +801,14 @@ selects the shift path. The tester runs all five clocks at 20 MHz from one
 source, and the shift constraints take them as aligned at the block's pins. A
 full load of the longest chain takes 943 cycles, or 47.2 us.
 
-In the shift mode the final layout has +20.10 ns of setup slack at ss and
-+0.086 ns of hold slack at ff (sign-off, slack). tools/scan_shift.sh on the final
-layout shifted 3,872 random bits through all ten chains of the final netlist
-without a wrong bit. The scan_out pins follow the last flop of each chain in the
-functional mode too, and scan_en and scan_mode must be held at 0 there, as the
-functional constraints assume.
+In the shift mode the final layout has +19.97 ns of setup slack at ss and +0.085
+ns of hold slack at ff on ``lpc``, and +19.91 and +0.087 ns on ``lpc100``
+(sign-off, slack). Both grades share the shift constraints. tools/scan_shift.sh
+on each grade's final layout shifted 3,872 random bits through all ten chains of
+the final netlist without a wrong bit (build/lpc/scan_shift and
+build/lpc100/scan_shift). The scan_out pins follow the last flop of each chain
+in the functional mode too, and scan_en and scan_mode must be held at 0 there,
+as the functional constraints assume.
 
 
 Estimates
@@ -714,10 +821,10 @@ estimates:
 * the workload power, the currents and the static drops above, where each macro
   counts its Liberty power plus the specification's 6 mW,
 * setup and hold on the paths into and out of the SRAMs at ss and ff, and the
-  minimum-period check at the SRAM clock pins, whose slack is 10.165 ns at all
-  three corners because the macros' limit does not follow the corner (sign-off,
-  slack),
+  minimum-period check at the SRAM clock pins, whose slack is 10.165 ns on
+  ``lpc`` and 8.044 ns on ``lpc100`` at all three corners, because the macros'
+  limit does not follow the corner (sign-off, slack),
 * the constraints inside the Liberty views wherever an SRAM path sets them (no
   port arc passes through an SRAM),
-* the clk_core tree figures of make clock-trees, whose latest sink is an SRAM
-  clock pin loaded with the typical pin capacitance at all corners.
+* the clk_core tree figures of make clock-trees, which take in the 16 SRAM clock
+  pins, loaded with the typical pin capacitance at all corners.
