@@ -206,7 +206,7 @@ reports and the changes that followed.
      - 0.564 (movable)
    * - speed_grade.rst, ``lpc100`` (commit d7292ae)
      - sign-off slack and electrical
-     - +1.075
+     - +1.074
      - 0
      - +0.087
      -

@@ -126,8 +126,8 @@ tree stage's final worst slack:
      - -0.007
    * - ``lpc100``, margin 0.3
      - +0.863
-     - +1.075
-     - +0.212
+     - +1.074
+     - +0.211
    * - ``lpc``, margin 1.7, repair limited to failing paths
      - +1.467
      - +1.562
@@ -140,7 +140,7 @@ tree stage's final worst slack:
 The ``lpc100`` row includes the repair at global route (+0.914 ns there), which
 ``lpc`` does not allow on paths that meet. ``lpc100`` needs 0 ns at sign-off, so
 0.3 ns covers more than twice the largest estimate error, and its area is only
-recorded. It closed at +1.075 ns with the first full run at that margin.
+recorded. It closed at +1.074 ns with the first full run at that margin.
 
 Both grades at sign-off
 =======================
@@ -154,7 +154,7 @@ Both grades at sign-off
      - ``lpc100``
    * - clk_core setup at ss, func
      - +2.064 ns
-     - +1.075 ns
+     - +1.074 ns
    * - hold at ff
      - +0.085 ns
      - +0.087 ns
