@@ -25,10 +25,11 @@ mkdir -p "$work/in"
 
 # Reference from the RTL, without the scan outputs that only the layout drives
 rtl=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design")
+mapfile -t defines < <(python3 -c 'import json, sys; [print("-D" + d) for d in json.load(open(sys.argv[1])).get("defines") or []]' "$design")
 lib_args="--lib $slow_lib"
 for lib in $sram_libs; do lib_args="$lib_args --lib $lib"; done
 gatesyn ref --top lpc $lib_args --remove-port scan_out -o "$work/in/ref.v" \
-  --findings "$work/in/findings.txt" $rtl > "$work/ref.log" 2>&1
+  --findings "$work/in/findings.txt" "${defines[@]}" $rtl > "$work/ref.log" 2>&1
 
 # Netlist of the layout, with scan_out turned into an inner wire
 LPC_ODB=$odb LPC_NETLIST=$work/in/placed_full.v \

@@ -63,6 +63,8 @@ missing = [name for name in names if not os.path.isfile(name)]
 if missing or not bench:
     sys.exit("fourstate: %s names missing files or no bench: %s" % (sys.argv[2], " ".join(missing)))
 print("--timescale %s" % bench.get("timescale", "1ns/1ps"))
+for define in design.get("defines") or []:
+    print("-D%s" % define)
 work = sys.argv[1]
 print(os.path.join(work, "sky130_sram_2kbyte_1rw1r_32x512_8.v"))
 print(os.path.join(work, "sky130_sram_1kbyte_1rw1r_32x256_8.v"))

@@ -38,6 +38,8 @@ files = list(design["files"])
 missing = [name for name in files if not os.path.isfile(name)]
 if missing:
     sys.exit("grade bench: %s names missing files: %s" % (design_name, " ".join(missing)))
+for define in design.get("defines") or []:
+    print("-D%s" % define)
 placed = False
 for line in open(option_file).read().splitlines():
     if line.startswith("rtl/"):

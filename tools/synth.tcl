@@ -13,7 +13,14 @@ foreach lef $option(-lef) {
 }
 set_dont_use $option(-dont_use)
 
-read_rtl -top lpc {*}$option(-rtl)
+# The level's RTL defines (taps and ID code) from its design description
+set defines {}
+if {[info exists option(-define)]} {
+  foreach define $option(-define) {
+    lappend defines -define $define
+  }
+}
+read_rtl -top lpc {*}$defines {*}$option(-rtl)
 
 # Units kept apart, only for counting cells by unit
 if {[info exists option(-keep)]} {
