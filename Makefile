@@ -43,6 +43,7 @@ FUNC_SDC := $($(GRADE)_FUNC_SDC)
 SHIFT_SDC := constraints/lpc_shift.sdc
 DESIGN := $($(GRADE)_DESIGN)
 RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
+RTL_DEFINES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN)")).get("defines") or []))')
 CONFIG := signoff/$(GRADE).toml
 NETLIST := $(BUILD)/synth/lpc.v
 
@@ -53,7 +54,7 @@ PLACE_SCRIPTS := flow/config.mk flow/scan_cells.tcl flow/scan_stitch.tcl flow/pl
 .PHONY: all constraints check-constraints-made synth unit-cells floorplan gplace place ci-flow check-floorplan check-constraints early timing clean FORCE \
 	function equivalence test signoff release cts grt route final views views-check clock-trees routed-timing handoff \
 	power-sources check-power-sources check-supply-pins check-hold-exceptions power-breakdown \
-	grade-test grade-signoff grade-release check-footprint grade-bench id-bench eco-test
+	grade-test grade-signoff grade-release check-footprint grade-bench id-bench eco-test check-released
 all: place handoff
 
 # A target followed by a grade's name runs for that grade alone: make place-lpc100,
@@ -71,7 +72,7 @@ $(foreach grade,$(GRADES) $(ECOS),$(eval $(call grade_target,$(grade))))
 # that grade alone
 SETTINGS_synth = $(SYNTH) -sdc $(FUNC_SDC) -rtl $(RTL)
 SETTINGS_floorplan = grade $(GRADE), setup margin at the floorplan $($(GRADE)_FLOORPLAN_SETUP_MARGIN)
-SETTINGS_cts = grade $(GRADE), setup margin $($(GRADE)_SETUP_MARGIN), repair $($(GRADE)_TREE_REPAIR), scan-enable tree $($(GRADE)_SCAN_ENABLE_TREE)
+SETTINGS_cts = grade $(GRADE), setup margin $($(GRADE)_SETUP_MARGIN), repair $($(GRADE)_TREE_REPAIR), scan-enable tree $($(GRADE)_SCAN_ENABLE_TREE)$(if $($(GRADE)_MACRO_CLOCK_DRIVER), and SRAM clock drivers $($(GRADE)_MACRO_CLOCK_DRIVER))
 SETTINGS_grt = grade $(GRADE), setup margin at global route $($(GRADE)_ROUTE_SETUP_MARGIN), repair $($(GRADE)_ROUTE_REPAIR)
 
 $(BUILD)/settings/%.txt: FORCE
@@ -147,7 +148,7 @@ $(STAMPS)/synth.sha: $(RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk $(STAMPS)
 
 $(NETLIST): $(STAMPS)/synth.sha $(SRAM_LIBS)
 	@mkdir -p $(@D)
-	$(SYNTH) -sdc $(FUNC_SDC) -out $(@D) -rtl "$(RTL)" 2>&1 | tee $(@D)/synth.log
+	$(SYNTH) -sdc $(FUNC_SDC) -out $(@D) -rtl "$(RTL)" -define "$(RTL_DEFINES)" 2>&1 | tee $(@D)/synth.log
 	@$(SYNTH_SUMMARY) $(@D)/synth.log
 
 synth: $(NETLIST)
@@ -158,7 +159,7 @@ UNITS := lpc_pix_intake lpc_ifm_capture lpc_timebase lpc_line_filter lpc_predict
 
 unit-cells: $(SRAM_LIBS)
 	@mkdir -p $(BUILD)/synth_units
-	$(SYNTH) -sdc $(FUNC_SDC) -out $(BUILD)/synth_units -rtl "$(RTL)" -keep "$(UNITS)" \
+	$(SYNTH) -sdc $(FUNC_SDC) -out $(BUILD)/synth_units -rtl "$(RTL)" -define "$(RTL_DEFINES)" -keep "$(UNITS)" \
 		> $(BUILD)/synth_units/synth.log 2>&1
 	@$(SYNTH_SUMMARY) $(BUILD)/synth_units/synth.log
 
@@ -269,11 +270,6 @@ START_DEF ?= build/$(ECO_BASE)/final/lpc.def
 ECO_WORK := $(BUILD)/eco
 ECO_LEFS := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF_COPIES)
 
-# Patched copies of the RTL files that the ECO's patch touches
-$(BUILD)/rtl/%: rtl/% $($(GRADE)_PATCH)
-	@mkdir -p $(@D)
-	patch --silent --forward --no-backup-if-mismatch --fuzz=0 -o "$$(realpath -m $@)" $< $($(GRADE)_PATCH)
-
 $(STAMPS)/start.sha: FORCE
 	$(MAKE) --no-print-directory GRADE=$(ECO_BASE) RUN_GRADES=$(ECO_BASE) final
 	@mkdir -p $(@D)
@@ -340,21 +336,32 @@ function:
 equivalence: $(RESULTS)/3_place.odb $(NETLIST)
 	tools/equivalence.sh $(RESULTS)/3_place.odb $(BUILD)/synth
 
-# Landing checks, called by .ci/run: the flow of every grade through placement,
-# and the bench and the ID bench on each ECO's patched RTL
+# Landing checks, called by .ci/run: the flow of every level through placement,
+# and the bench and the ID bench on each ECO's RTL. The levels run side by side,
+# each into a log of its own, which is shown once all have ended.
 test: check-constraints-made
+	@mkdir -p build
+	jobs=""; \
 	for grade in $(filter $(GRADES),$(RUN_GRADES)); do \
-		$(MAKE) --no-print-directory GRADE=$$grade grade-test || exit 1; \
-	done
+		$(MAKE) --no-print-directory GRADE=$$grade grade-test > build/test_$$grade.log 2>&1 & jobs="$$jobs $$grade:$$!"; \
+	done; \
 	for eco in $(filter $(ECOS),$(RUN_GRADES)); do \
-		$(MAKE) --no-print-directory GRADE=$$eco eco-test || exit 1; \
-	done
+		$(MAKE) --no-print-directory GRADE=$$eco eco-test > build/test_$$eco.log 2>&1 & jobs="$$jobs $$eco:$$!"; \
+	done; \
+	status=0; verdicts=""; \
+	for job in $$jobs; do \
+		if wait $${job#*:}; then verdicts="$$verdicts\ntest $${job%%:*}: pass"; else verdicts="$$verdicts\ntest $${job%%:*}: FAIL"; status=1; fi; \
+	done; \
+	for job in $$jobs; do echo "==== $${job%%:*}"; cat build/test_$${job%%:*}.log; done; \
+	echo -e "$$verdicts"; \
+	exit $$status
 
 GRADE_BENCH := $(if $(filter lpc100 $(ECOS),$(GRADE)),grade-bench)
 
-# The ID bench compares ID with the grade's code from the design description.
-# lpc100 of release 1.3 reads lpc's code, which its ECO corrects.
-ID_BENCH := $(if $(filter lpc $(ECOS),$(GRADE)),id-bench)
+# The ID bench compares ID with the level's code from the bench defines of its
+# design description. lpc100 of release 1.3 reads lpc's code, which its ECO
+# corrects.
+ID_BENCH := $(if $(filter lpc lpc5 $(ECOS),$(GRADE)),id-bench)
 
 id-bench: $(RTL)
 	tools/id_bench.sh $(DESIGN) $(BUILD)/id_bench
@@ -463,7 +470,8 @@ $(BUILD)/clock_trees.rpt: $(foreach corner,$(CORNER_NAMES),$(HANDOFF)/lpc_$(corn
 	for corner in $(CORNER_NAMES); do for mode_sdc in func:$(FUNC_SDC) shift:$(SHIFT_SDC); do mode=$${mode_sdc%%:*}; sdc=$${mode_sdc#*:}; \
 		LPC_ODB=$(LAYOUT)/lpc.odb LPC_LIBS="$(CELL_LIB_DIR)/sky130_fd_sc_hd__$$corner.lib $(SRAM_LIBS)" \
 			LPC_SPEF=$(HANDOFF)/lpc_$$corner.spef LPC_SDC=$$sdc LPC_CORNER=$$corner \
-			LPC_MODE=$$mode LPC_REPORT=$@.new $(PNR) scripts/clock_tree_report.tcl \
+			LPC_MODE=$$mode LPC_REPORT=$@.new $(if $($(GRADE)_MACRO_CLOCK_SLEW),LPC_MACRO_CLOCK_SLEW=$($(GRADE)_MACRO_CLOCK_SLEW)) \
+			$(PNR) scripts/clock_tree_report.tcl \
 			> $(BUILD)/clock_trees_$${corner}_$$mode.log 2>&1 || { status=1; tail -8 $(BUILD)/clock_trees_$${corner}_$$mode.log; }; \
 	done; done; \
 	cat $@.new; \
@@ -573,6 +581,7 @@ signoff: check-constraints-made
 
 grade-signoff: handoff check-floorplan
 	status=0; \
+	$(MAKE) --no-print-directory check-released || status=1; \
 	signoff run $(CONFIG) --out $(BUILD)/signoff || status=1; \
 	$(MAKE) --no-print-directory check-supply-pins check-power-sources check-hold-exceptions check-footprint || status=1; \
 	tools/equivalence.sh $(LAYOUT)/lpc.odb $(BUILD)/synth $(BUILD)/equivalence_final $(DESIGN) || status=1; \
@@ -582,6 +591,18 @@ grade-signoff: handoff check-floorplan
 	$(if $(ID_BENCH),tools/id_bench.sh $(DESIGN) $(BUILD)/id_bench || status=1;) \
 	$(if $(ID_BENCH),tools/id_bench.sh $(DESIGN) $(BUILD)/id_bench_netlist $(LAYOUT)/lpc.v || status=1;) \
 	exit $$status
+
+# A level already released must rebuild its released layout: its final DEF is
+# compared with the released one's sha256. lpc100's DEF is compared at the start
+# of its ECO.
+lpc_RELEASED := released/lpc_release_1_4.sha256
+lpc100_eco1_RELEASED := released/lpc100_eco1_release_1_4.sha256
+
+check-released: $(FINAL)/lpc.gds
+	@if [ -z "$($(GRADE)_RELEASED)" ]; then echo "released: $(GRADE) has no released layout to match"; \
+	elif [ "$$(sha256sum < $(FINAL)/lpc.def | cut -d' ' -f1)" = "$$(cat $($(GRADE)_RELEASED))" ]; then \
+		echo "released: $(FINAL)/lpc.def is the released layout ($($(GRADE)_RELEASED))"; \
+	else echo "released: FAIL, $(FINAL)/lpc.def has sha256 $$(sha256sum < $(FINAL)/lpc.def | cut -d' ' -f1), not $$(cat $($(GRADE)_RELEASED))"; exit 1; fi
 
 # The chains as the base grade's placement stitched them; an ECO adds no register
 STITCH_LOG := $(if $(filter $(GRADE),$(ECOS)),build/$($(GRADE)_BASE)/orfs/logs/sky130hd/lpc/base,$(LOGS))/3_3_place_gp.log

@@ -37,6 +37,7 @@
     "rtl/lpc_xfer_stage.sv"
   ],
   "inc": [],
+  "defines": ["LPC_TAPS=4", "LPC_ID_CODE=8'h01"],
   "clocks": [
     {
       "port": "clk_core",

@@ -1,6 +1,7 @@
 # Functional ECOs on a released layout. Each builds in build/NAME from the final
 # DEF of its base grade, which make rebuilds as released and which must match
-# the committed checksum. The RTL change is a patch that make applies to copies.
+# the committed checksum. The RTL change is the ECO's own setting in its design
+# description (RTL defines), so the ECO reads the same RTL files as its base.
 ECOS := lpc100_eco1
 
 # lpc100_eco1: the grade code 0x02 in ID bits 7:0 of the 100 MHz grade, on the
@@ -9,7 +10,6 @@ lpc100_eco1_BASE := lpc100
 lpc100_eco1_FUNC_SDC := constraints/lpc100_func.sdc
 lpc100_eco1_DESIGN := design_lpc100_eco1.json
 lpc100_eco1_BENCH_PERIOD := 9.95
-lpc100_eco1_PATCH := eco/grade_id.patch
 lpc100_eco1_START_SHA256 := eco/lpc100_release_1_3.sha256
 lpc100_eco1_PREFIX := eco_id_
 lpc100_eco1_REGISTERS := u_reg_port.reg_rdata[0]$$_DFF_PP0_ u_reg_port.reg_rdata[1]$$_DFF_PP0_

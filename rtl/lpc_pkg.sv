@@ -1,7 +1,8 @@
 package lpc_pkg;
 
-  // sizing
-  localparam int TAPS = 4;
+  // sizing. Each level's design description sets the taps per direction
+  // (LPC_TAPS, 3 to 5) and the ID code (LPC_ID_CODE); neither has a default here.
+  localparam int TAPS = `LPC_TAPS;
   localparam int BANKS = TAPS + 2;
   localparam int COEF_RAMS = (TAPS + 1) / 2;
   localparam int TAP_FIRST = -((TAPS - 1) / 2);
@@ -68,7 +69,10 @@ package lpc_pkg;
   localparam logic [7:0] REG_DELAY_ESTIMATE = 8'h22;
   localparam logic [7:0] REG_LAST_LINE = 8'h23;
 
-  localparam logic [31:0] ID_VALUE = 32'h4c50_4301;
+  // ID: "LPC" in bits 31:8, then the derivative in bits 7:4 (0 for 4 taps, 1 for
+  // 5 taps) and the clock grade in bits 3:0 (1 for 82.5 MHz, 2 for 100 MHz)
+  localparam logic [7:0] ID_CODE = `LPC_ID_CODE;
+  localparam logic [31:0] ID_VALUE = {24'h4c_5043, ID_CODE};
 
   // settings as the core holds them
   typedef struct packed {
