@@ -421,11 +421,26 @@ module lpc_gates_tb;
     end
   endtask
 
+  // The third macro exists at 5 taps only, so its reference is built only then.
+  if (COEF_RAMS > 2) begin : g_coef_view
+    function automatic logic [31:0] word(input int macro, input int phase);
+      case (macro)
+        0: return dut.u_read_path.u_coef_table.g_ram[0].u_ram.u_sram.mem[phase];
+        1: return dut.u_read_path.u_coef_table.g_ram[1].u_ram.u_sram.mem[phase];
+        default: return dut.u_read_path.u_coef_table.g_ram[2].u_ram.u_sram.mem[phase];
+      endcase
+    endfunction
+  end else begin : g_coef_view
+    function automatic logic [31:0] word(input int macro, input int phase);
+      if (macro == 0) begin
+        return dut.u_read_path.u_coef_table.g_ram[0].u_ram.u_sram.mem[phase];
+      end
+      return dut.u_read_path.u_coef_table.g_ram[1].u_ram.u_sram.mem[phase];
+    endfunction
+  end
+
   function automatic logic [31:0] coef_ram_word(input int macro, input int phase);
-    if (macro == 0) begin
-      return dut.u_read_path.u_coef_table.g_ram[0].u_ram.u_sram.mem[phase];
-    end
-    return dut.u_read_path.u_coef_table.g_ram[1].u_ram.u_sram.mem[phase];
+    return g_coef_view.word(macro, phase);
   endfunction
 
   // Every word goes through the register port, and must be in its macro at

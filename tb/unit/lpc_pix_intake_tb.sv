@@ -16,6 +16,9 @@ module lpc_pix_intake_tb;
   localparam realtime IFM_HALF = 25.0;
   localparam longint CYCLE_LIMIT = 400_000;
 
+  // lines below the newest that the read side stand-in keeps
+  localparam int READ_HELD = 3;
+
   typedef enum int {
     MISSING,
     DAMAGED,
@@ -509,8 +512,8 @@ module lpc_pix_intake_tb;
     end
   end
 
-  // read side stand-in: keeps the three lines below the newest and moves on to a
-  // new frame a little after the intake starts it
+  // read side stand-in: keeps the READ_HELD lines below the newest and moves on to
+  // a new frame a little after the intake starts it
   int finish_count = 0;
 
   always @(negedge clk_free) begin
@@ -525,8 +528,8 @@ module lpc_pix_intake_tb;
       output_needed_index <= '0;
     end else if (!read_frozen) begin
       if (input_frame == output_frame) begin
-        if (input_next_index > 3 && input_next_index - 3 > output_needed_index) begin
-          output_needed_index <= input_next_index - 3;
+        if (input_next_index > READ_HELD && input_next_index - READ_HELD > output_needed_index) begin
+          output_needed_index <= input_next_index - READ_HELD;
         end
         finish_count <= 0;
       end else if (finish_count >= frame_finish_delay) begin
@@ -1000,7 +1003,8 @@ module lpc_pix_intake_tb;
     send_frame(0, 0);
   endtask
 
-  // The read side holds on to its lines, so new lines find no free bank.
+  // The read side holds on to its lines, so the new frame gets only the banks
+  // that they leave, and its later lines find no free bank.
   task automatic run_stall();
     int seq;
     send_frame(0, 0);
@@ -1011,10 +1015,10 @@ module lpc_pix_intake_tb;
     wait_settled();
     seq = core_seq;
     for (int l = 0; l < 8; l++) begin
-      if (l < 3 && state_of(seq, l) != GOOD) begin
+      if (l < BANKS - READ_HELD && state_of(seq, l) != GOOD) begin
         fail($sformatf("line %0d of the stalled frame is %s", l, state_of(seq, l).name()));
       end
-      if (l >= 3 && state_of(seq, l) != MISSING) begin
+      if (l >= BANKS - READ_HELD && state_of(seq, l) != MISSING) begin
         fail($sformatf("line %0d found a bank that was still needed", l));
       end
     end

@@ -164,6 +164,9 @@ module lpc_read_path_tb;
   int          produced_lines = 0;
   int          produced_flagged = 0;
   int          bank_number[BANKS];
+  int          bank_first = 0;
+  bit          bank_rotate = 1'b0;
+  bit          tap_bank_seen[TAPS][BANKS];
   bit          intake_abort = 1'b0;
   int          first_frame = 0;
   int          lines_total = 0;
@@ -284,10 +287,14 @@ module lpc_read_path_tb;
     return -1;
   endfunction
 
+  // The search starts at bank 0, like the intake's, or one bank further for every
+  // line while bank_rotate is set.
   function automatic int free_bank(input int current);
     int output_number;
     output_number = frame_number_of(output_frame, current);
-    for (int b = 0; b < BANKS; b++) begin
+    for (int i = 0; i < BANKS; i++) begin
+      int b;
+      b = bank_rotate ? (bank_first + i) % BANKS : i;
       if (!bank_present[b]) begin
         return b;
       end
@@ -351,6 +358,7 @@ module lpc_read_path_tb;
       bank_result_valid[b] = 1'b0;
       bank_result[b] = 'x;
       bank_number[b] = plan.number;
+      bank_first = (b + 1) % BANKS;
 
       words = plan.partial[m] ? plan.line_pixels / 4 : plan.line_pixels / 2;
       for (int w = 0; w < words; w++) begin
@@ -747,6 +755,85 @@ module lpc_read_path_tb;
     play_frame(plan);
   endtask
 
+  // Loads that no tap reads: the high half of the last macro when the taps are odd,
+  // and macro numbers without a macro. Their noise must never reach a pixel.
+  task automatic test_coefficients();
+    frame_plan plan;
+    $display("coefficients: noise in every word that no tap reads (%0d taps, %0d macros)", TAPS, COEF_RAMS);
+    drain();
+    settings.run = 1'b0;
+    core_step();
+    make_coefficients(1500);
+    if (TAPS % 2 == 1) begin
+      for (int phase = 0; phase < PHASES; phase++) begin
+        coef_words[(COEF_RAMS - 1) * PHASES + phase][31:16] = 16'($urandom_range(1, 65535));
+      end
+    end
+    load_coefficients();
+
+    for (int macro = COEF_RAMS; macro < 4; macro++) begin
+      for (int phase = 0; phase < PHASES; phase++) begin
+        coef_write = 1'b1;
+        coef_index = {2'(macro), 8'(phase)};
+        coef_data = $urandom;
+        core_step();
+      end
+    end
+    coef_write = 1'b0;
+    coef_index = 'x;
+    coef_data = 'x;
+
+    ready_percent = 90;
+    configure(256, 8);
+    plan = new_frame(256, 8);
+    for (int m = 0; m < 8; m++) begin
+      plan.result[m].phase = 8'(m * 53 + 7);
+    end
+    play_frame(plan);
+    drain();
+  endtask
+
+  // The intake takes the banks in turn, so that over a frame every tap reads every bank.
+  task automatic test_banks();
+    frame_plan plan;
+    int missed;
+    $display("banks: banks taken in turn, every tap from each of the %0d banks", BANKS);
+    ready_percent = 90;
+    gap_percent = 0;
+    configure(128, 2 * BANKS);
+    foreach (tap_bank_seen[t, b]) begin
+      tap_bank_seen[t][b] = 1'b0;
+    end
+    bank_rotate = 1'b1;
+    for (int f = 0; f < 2; f++) begin
+      plan = new_frame(128, 2 * BANKS);
+      play_frame(plan);
+    end
+    drain();
+    bank_rotate = 1'b0;
+
+    missed = 0;
+    for (int t = 0; t < TAPS; t++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        if (!tap_bank_seen[t][b]) begin
+          missed++;
+        end
+      end
+    end
+    if (missed != 0) begin
+      fail($sformatf("%0d of the %0d pairs of tap and bank were never fetched", missed, TAPS * BANKS));
+    end
+  endtask
+
+  // tap banks of each line's first fetch
+  always @(posedge clk_core) begin
+    if (rst_n && dut.fetch_issue && dut.fetch_first) begin
+      for (int t = 0; t < TAPS; t++) begin
+        tap_bank_seen[t][dut.fetch_tap_bank[t]] = 1'b1;
+      end
+    end
+  end
+
   string test_name;
 
   initial begin
@@ -791,6 +878,12 @@ module lpc_read_path_tb;
     end
     if (test_name == "all" || test_name == "random") begin
       test_random(6);
+    end
+    if (test_name == "all" || test_name == "coefficients") begin
+      test_coefficients();
+    end
+    if (test_name == "all" || test_name == "banks") begin
+      test_banks();
     end
     drain();
     repeat (10) free_step();
