@@ -22,10 +22,12 @@ SYNTH_SUMMARY = grep -h FLOW-040
 # builder spends skew on timing unless -max_skew bounds it, and 0.5 ns keeps
 # 0.1 ns of the 0.6 ns target for extraction. The tree is built from size 2 and
 # up: a size-1 inverter that the builder put on a long branch to an SRAM as
-# delay read 0.47 ns later once extracted, and set the skew at 0.64 ns.
+# delay read 0.47 ns later once extracted, and set the skew at 0.64 ns. A level
+# may give the slew that the builder aims at (flow/grades.mk, _TREE_SLEW).
 LAYOUT_SETUP := tools/layout_setup.tcl
 CTS_CELLS := clkbuf_2 clkbuf_4 clkbuf_8 clkbuf_16 clkinv_2 clkinv_4 clkinv_8 clkinv_16 inv_4 inv_8 inv_12 inv_16
-CTS_OPTIONS ?= -max_skew 0.5 -buf_list {$(addprefix sky130_fd_sc_hd__,$(CTS_CELLS))}
+CTS_OPTIONS ?= -max_skew 0.5 -buf_list {$(addprefix sky130_fd_sc_hd__,$(CTS_CELLS))} \
+	$(if $($(GRADE)_TREE_SLEW),-max_slew $($(GRADE)_TREE_SLEW))
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/config.mk) \
 	OPENROAD_EXE=$(PNR_EXE) \
