@@ -72,7 +72,7 @@ $(foreach grade,$(GRADES) $(ECOS),$(eval $(call grade_target,$(grade))))
 # that grade alone
 SETTINGS_synth = $(SYNTH) -sdc $(FUNC_SDC) -rtl $(RTL)
 SETTINGS_floorplan = grade $(GRADE), setup margin at the floorplan $($(GRADE)_FLOORPLAN_SETUP_MARGIN)
-SETTINGS_cts = grade $(GRADE), setup margin $($(GRADE)_SETUP_MARGIN), repair $($(GRADE)_TREE_REPAIR), scan-enable tree $($(GRADE)_SCAN_ENABLE_TREE)$(if $($(GRADE)_MACRO_CLOCK_DRIVER), and SRAM clock drivers $($(GRADE)_MACRO_CLOCK_DRIVER))
+SETTINGS_cts = grade $(GRADE), setup margin $($(GRADE)_SETUP_MARGIN), repair $($(GRADE)_TREE_REPAIR), scan-enable tree $($(GRADE)_SCAN_ENABLE_TREE)$(if $($(GRADE)_MACRO_CLOCK_DRIVER), and SRAM clock drivers $($(GRADE)_MACRO_CLOCK_DRIVER))$(if $($(GRADE)_ROOT_GATE_CENTRED), and the root gate centred)$(if $($(GRADE)_TREE_SLEW), and tree slew $($(GRADE)_TREE_SLEW))
 SETTINGS_grt = grade $(GRADE), setup margin at global route $($(GRADE)_ROUTE_SETUP_MARGIN), repair $($(GRADE)_ROUTE_REPAIR)
 
 $(BUILD)/settings/%.txt: FORCE
@@ -528,23 +528,27 @@ handoff: views views-check clock-trees routed-timing timing-record runs/$(GRADE)
 
 # Feed points of the sign-off's drop analysis, at the supply pins' ends on the
 # die edges. The committed list must equal the one generated from the layout.
+# lpc's outline and supply pins serve lpc100 and its ECO; lpc5 has its own.
+SOURCES := signoff/$(if $(filter lpc5,$(GRADE)),lpc5,lpc)_sources.toml
+
 power-sources: $(FINAL)/lpc.gds scripts/power_sources.py
-	$(PYTHON) scripts/power_sources.py $(FINAL)/lpc.def signoff/lpc_sources.toml
+	$(PYTHON) scripts/power_sources.py $(FINAL)/lpc.def $(SOURCES)
 
 check-power-sources: $(FINAL)/lpc.gds scripts/power_sources.py
 	@mkdir -p $(BUILD)/sources
-	$(PYTHON) scripts/power_sources.py $(FINAL)/lpc.def $(BUILD)/sources/lpc_sources.toml
-	cmp -s $(BUILD)/sources/lpc_sources.toml signoff/lpc_sources.toml \
-		|| { echo "signoff/lpc_sources.toml is not the list of $(GRADE)'s layout"; exit 1; }
+	$(PYTHON) scripts/power_sources.py $(FINAL)/lpc.def $(BUILD)/sources/$(notdir $(SOURCES))
+	cmp -s $(BUILD)/sources/$(notdir $(SOURCES)) $(SOURCES) \
+		|| { echo "$(SOURCES) is not the list of $(GRADE)'s layout"; exit 1; }
 
 # Every supply pin of the hand-off abstract open from both edges
 check-supply-pins: $(HANDOFF)/lpc.lef scripts/check_supply_pins.py
 	$(PYTHON_EXE) scripts/check_supply_pins.py $(HANDOFF)/lpc.lef $(TECH_LEF)
 
-# A grade other than lpc drops into lpc's slot: its abstract must give lpc's
-# outline and every pin in the same place with the same shapes, supply pins too
+# lpc100 and its ECO drop into lpc's slot: their abstract must give lpc's
+# outline and every pin in the same place with the same shapes, supply pins too.
+# lpc5 has an outline of its own.
 check-footprint: $(HANDOFF)/lpc.lef scripts/compare_footprints.py
-	if [ "$(GRADE)" = lpc ]; then echo "footprint: lpc is the reference"; \
+	if [ "$(GRADE)" = lpc ] || [ "$(GRADE)" = lpc5 ]; then echo "footprint: $(GRADE) is the reference of its outline"; \
 	else $(PYTHON) scripts/compare_footprints.py build/lpc/handoff/lpc.lef $(HANDOFF)/lpc.lef; fi
 
 # Every hold exception of the shift constraints ends on the functional D pin of

@@ -41,11 +41,12 @@ export FAST_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LI
 export POST_SYNTH_TCL = $(LPC_FLOW)/flow_sdc.tcl
 export REMOVE_ABC_BUFFERS = 0
 
-# Floorplan: the outline frozen at RTL freeze, so that neither a new netlist nor an
-# ECO can move it. The core sits on the site and row grid, 11 sites and two rows in
-# from the die edge. Then scan flops, macros, pins, taps and grid.
-export DIE_AREA = 0 0 2090.0 2926.0
-export CORE_AREA = 5.06 5.44 2084.72 2918.56
+# Floorplan: the level's fixed outline (flow/grades.mk), so that neither a new
+# netlist nor an ECO can move it. The core sits on the site and row grid, 11
+# sites and two rows in from the die edge. Then scan flops, macros, pins, taps
+# and grid.
+export DIE_AREA = $($(GRADE)_DIE_AREA)
+export CORE_AREA = $($(GRADE)_CORE_AREA)
 export POST_FLOORPLAN_TCL = $(LPC_FLOW)/scan_swap.tcl
 export POST_MACRO_PLACE_TCL = $(LPC_FLOW)/pins.tcl
 
@@ -82,6 +83,8 @@ export HOLD_SLACK_MARGIN = 0.1
 # Setup is repaired at the tree stage to the grade's margin (flow/grades.mk)
 export SETUP_SLACK_MARGIN = $($(GRADE)_SETUP_MARGIN)
 export LPC_SCAN_ENABLE_TREE = $($(GRADE)_SCAN_ENABLE_TREE)
+export LPC_MACRO_CLOCK_DRIVER = $($(GRADE)_MACRO_CLOCK_DRIVER)
+export LPC_ROOT_GATE_CENTRED = $($(GRADE)_ROOT_GATE_CENTRED)
 
 # Global route. Hold in shift and antenna repair, with a margin of our own,
 # follow in a session of their own (flow/shift_hold.tcl).

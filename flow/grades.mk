@@ -7,24 +7,37 @@
 #                  make constraints, with clk_core's period as the only change,
 #                  so that what derives from it follows (uncertainty, crossing
 #                  bounds, scan port budgets).
-#   _DESIGN        design description: the bench's core period and runs
+#   _DESIGN        design description: RTL defines (taps, ID code), the
+#                  bench's core period and runs
+#   _DIE_AREA, _CORE_AREA  the outline, fixed once derived (lpc's at RTL
+#                  freeze, lpc5's from its first synthesis, by the same rule)
 #   _BENCH_PERIOD  core period of the project's own four-state runs, in ns
 #   _SETUP_MARGIN  setup slack that the tree stage repairs to, in ns
 #   _FLOORPLAN_SETUP_MARGIN  the same for the sizing ahead of placement
 #   _ROUTE_SETUP_MARGIN  the same at global route
 #   _SCAN_ENABLE_TREE  1 builds scan_en as a buffer tree after the clock
 #                  trees, 0 leaves it to the repairs
+#   _MACRO_CLOCK_DRIVER  cell that drives each SRAM clock pin after the tree,
+#                  none if unset
+#   _ROOT_GATE_CENTRED  1 moves clk_core's root gate to the middle of its
+#                  sinks before the tree is built
+#   _TREE_SLEW     slew in ns that the clock tree builder aims at, at the
+#                  slow corner; the library's limit if unset
+#   _MACRO_CLOCK_SLEW  limit on the SRAM clock pins' slew at the typical
+#                  corner in make signoff, none if unset
 #   _TREE_REPAIR, _ROUTE_REPAIR  failing: setup repair at the tree stage or at
 #                  global route changes the cells of failing paths alone; all:
 #                  it may resize any cell
 
-GRADES := lpc lpc100
+GRADES := lpc lpc100 lpc5
 GRADE ?= lpc
 
 # lpc: clk_core at 82.5 MHz (12.121 ns), the main grade
 lpc_FUNC_SDC := constraints/lpc_func.sdc
 lpc_DESIGN := design.json
 lpc_BENCH_PERIOD := 12.121
+lpc_DIE_AREA := 0 0 2090.0 2926.0
+lpc_CORE_AREA := 5.06 5.44 2084.72 2918.56
 
 # The sign-off's setup slack has read between 0.01 ns below and 0.12 ns above
 # the tree-stage estimate, so 1.7 ns keeps the specification's +1.6 ns. The sizing ahead of placement repairs to the same margin: with none
@@ -44,6 +57,8 @@ lpc_ROUTE_REPAIR := failing
 lpc100_CORE_PERIOD := 10.000
 lpc100_FUNC_SDC := constraints/lpc100_func.sdc
 lpc100_DESIGN := design_lpc100.json
+lpc100_DIE_AREA := $(lpc_DIE_AREA)
+lpc100_CORE_AREA := $(lpc_CORE_AREA)
 # 9.95 ns divides neither clk_reg's 40 ns nor clk_ifm's 50 ns, so that their
 # crossings are seen at walking core phases; the workload runs at 10.000 ns.
 lpc100_BENCH_PERIOD := 9.95
@@ -57,6 +72,26 @@ lpc100_ROUTE_SETUP_MARGIN := 0
 lpc100_SCAN_ENABLE_TREE := 0
 lpc100_TREE_REPAIR := all
 lpc100_ROUTE_REPAIR := all
+
+# lpc5: the 5-tap derivative at 82.5 MHz, with ten macros on an outline of its
+# own. Its setup target is 0, as for lpc100, so it takes lpc100's margins. Its
+# SRAM clock pins are held to the registers' 150 ps at the typical corner, so
+# each one's leaf driver is sized up for the macro pin and its wire.
+lpc5_FUNC_SDC := constraints/lpc_func.sdc
+lpc5_DESIGN := design_lpc5.json
+lpc5_BENCH_PERIOD := 12.121
+lpc5_DIE_AREA := 0 0 2280.0 3192.0
+lpc5_CORE_AREA := 5.06 5.44 2274.70 3185.12
+lpc5_SETUP_MARGIN := 0.3
+lpc5_FLOORPLAN_SETUP_MARGIN := 0.3
+lpc5_MACRO_CLOCK_DRIVER := sky130_fd_sc_hd__clkbuf_16
+lpc5_MACRO_CLOCK_SLEW := 0.150
+lpc5_ROOT_GATE_CENTRED := 1
+lpc5_TREE_SLEW := 0.15
+lpc5_ROUTE_SETUP_MARGIN := 0
+lpc5_SCAN_ENABLE_TREE := 0
+lpc5_TREE_REPAIR := all
+lpc5_ROUTE_REPAIR := failing
 
 ifeq ($(filter $(GRADE),$(GRADES) $(ECOS)),)
 $(error GRADE=$(GRADE) is none of $(GRADES) $(ECOS))

@@ -44,8 +44,10 @@ proc place_sram {inst x y orientation} {
 
 set banks [macros_of sky130_sram_2kbyte_1rw1r_32x512_8]
 set coefs [macros_of sky130_sram_1kbyte_1rw1r_32x256_8]
-if {[llength $banks] != 6 || [llength $coefs] != 2} {
-  error "the floorplan is drawn for six line banks and two coefficient macros, not [llength $banks] and [llength $coefs]"
+set bank_count [llength $banks]
+set coef_count [llength $coefs]
+if {!($bank_count == 6 && $coef_count == 2) && !($bank_count == 7 && $coef_count == 3)} {
+  error "the floorplan is drawn for 6 line banks and 2 coefficient macros, or 7 and 3, not $bank_count and $coef_count"
 }
 set bank_master [[lindex $banks 0] getMaster]
 set bank_width [expr {[$bank_master getWidth] / double($dbu)}]
@@ -62,30 +64,45 @@ set right_x [expr {$site_width * floor(($core_x1 - $xfer_channel - $strip - $ban
 set spine_x0 [expr {$left_x + $bank_width}]
 set spine_x1 $right_x
 
-# Bank rows from the south band up. Banks 0 and 1 form the top row.
+# Bank rows from the south band up. Banks 0 and 1 form the top row. With seven
+# banks the left column holds four and the right column three, in the top three
+# rows, which leaves the lower right corner to the spine's logic.
+set rows [expr {($bank_count + 1) / 2}]
 set row_bottom {}
 set y [expr {$core_y0 + $south_band}]
-foreach row {0 1 2} {
+for {set row 0} {$row < $rows} {incr row} {
   set bottom [bottom_on_grid $y $bank_height]
   lappend row_bottom $bottom
   set y [expr {$bottom + $bank_height + $bank_channel}]
 }
-foreach inst $banks index {0 1 2 3 4 5} {
-  set bottom [lindex $row_bottom [expr {2 - $index / 2}]]
+set right_rows {}
+for {set index 0} {$index < $bank_count} {incr index} {
+  set row [expr {$rows - 1 - $index / 2}]
+  set bottom [lindex $row_bottom $row]
   if {$index % 2 == 0} {
-    place_sram $inst $left_x $bottom R0
+    place_sram [lindex $banks $index] $left_x $bottom R0
   } else {
-    place_sram $inst $right_x $bottom MY
+    place_sram [lindex $banks $index] $right_x $bottom MY
+    lappend right_rows $row
   }
 }
 
 # Coefficient macros above the spine, flipped (MX) so that port 1 faces the
 # horizontal filter below and port 0 the register port above
-set bank_top [expr {[lindex $row_bottom 2] + $bank_height}]
+set bank_top [expr {[lindex $row_bottom end] + $bank_height}]
 set coef_y [bottom_on_grid [expr {$bank_top + $top_channel}] $coef_height]
 set spine_middle [expr {$site_width * round(($spine_x0 + $spine_x1) / 2.0 / $site_width)}]
-place_sram [lindex $coefs 0] [expr {$spine_middle - $coef_gap / 2 - $coef_width}] $coef_y MX
-place_sram [lindex $coefs 1] [expr {$spine_middle + $coef_gap / 2}] $coef_y MX
+if {$coef_count == 2} {
+  set coef_x [list [expr {$spine_middle - $coef_gap / 2 - $coef_width}] [expr {$spine_middle + $coef_gap / 2}]]
+} else {
+  # The third macro stands in the middle, straight above the spine, so that its
+  # port 1 lies nearest to the horizontal filter
+  set middle_x [expr {$site_width * round(($spine_middle - $coef_width / 2) / $site_width)}]
+  set coef_x [list [expr {$middle_x - $coef_gap - $coef_width}] $middle_x [expr {$middle_x + $coef_width + $coef_gap}]]
+}
+foreach inst $coefs x $coef_x {
+  place_sram $inst $x $coef_y MX
+}
 
 set north_band [expr {$core_y1 - $coef_y - $coef_height}]
 if {$north_band < 250.0} {
@@ -96,22 +113,26 @@ puts [format "Floorplan: spine %.1f um wide, north band %.1f um, rows at %s" \
 
 # Channel mouths. The placer would fill the spine ends of the bank channels with
 # spine logic, and the read and write buses leaving them would overflow there.
-for {set row 0} {$row < 3} {incr row} {
+for {set row 0} {$row < $rows} {incr row} {
   set channel_y0 [expr {[lindex $row_bottom $row] + $bank_height}]
-  if {$row < 2} {
+  if {$row < $rows - 1} {
     set channel_y1 [lindex $row_bottom [expr {$row + 1}]]
   } else {
     set channel_y1 $coef_y
   }
   create_blockage -soft -region [list [expr {$spine_x0 - $mouth}] $channel_y0 $spine_x0 $channel_y1]
-  create_blockage -soft -region [list $spine_x1 $channel_y0 [expr {$spine_x1 + $mouth}] $channel_y1]
+  if {$row in $right_rows} {
+    create_blockage -soft -region [list $spine_x1 $channel_y0 [expr {$spine_x1 + $mouth}] $channel_y1]
+  }
 }
 
-# The gap between the coefficient macros is the way from the north band to the
-# spine, so it is kept free of logic. At 40 um, with logic placed in it, global
-# routing overflowed there by over 3,000 tracks.
-create_blockage -soft -region [list [expr {$spine_middle - $coef_gap / 2}] $coef_y \
-  [expr {$spine_middle + $coef_gap / 2}] [expr {$coef_y + $coef_height}]]
+# The gaps between the coefficient macros are the ways from the north band to
+# the spine, so they are kept free of logic. At 40 um, with logic placed in the
+# gap, global routing overflowed there by over 3,000 tracks.
+foreach left_x0 [lrange $coef_x 0 end-1] {
+  set gap_x0 [expr {$left_x0 + $coef_width}]
+  create_blockage -soft -region [list $gap_x0 $coef_y [expr {$gap_x0 + $coef_gap}] [expr {$coef_y + $coef_height}]]
+}
 
 # Registers that the ports matching a pattern read or are driven by, through
 # buffers and inverter pairs

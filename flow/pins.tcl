@@ -76,15 +76,22 @@ proc bus {name width} {
 set banks [lsort -real -index 1 [macro_boxes sky130_sram_2kbyte_1rw1r_32x512_8]]
 set coefs [lsort -real -index 0 [macro_boxes sky130_sram_1kbyte_1rw1r_32x256_8]]
 set bottom_row [lindex $banks 0 1]
-set middle_channel [expr {([lindex $banks 3 3] + [lindex $banks 4 1]) / 2.0}]
-set top_channel [expr {([lindex $banks 5 3] + [lindex $coefs 0 1]) / 2.0}]
+set top_row [lindex $banks end 1]
+set below_top [tcl::mathfunc::max {*}[lmap box $banks {expr {[lindex $box 1] < $top_row ? [lindex $box 3] : [continue]}}]]
+set middle_channel [expr {($below_top + $top_row) / 2.0}]
+set top_channel [expr {([lindex $banks end 3] + [lindex $coefs 0 1]) / 2.0}]
 set coef0_middle [expr {([lindex $coefs 0 0] + [lindex $coefs 0 2]) / 2.0}]
 set coef1_middle [expr {([lindex $coefs 1 0] + [lindex $coefs 1 2]) / 2.0}]
-set spine_middle [expr {([lindex $coefs 0 2] + [lindex $coefs 1 0]) / 2.0}]
+if {[llength $coefs] == 2} {
+  set spine_middle [expr {([lindex $coefs 0 2] + [lindex $coefs 1 0]) / 2.0}]
+} else {
+  set spine_middle $coef1_middle
+}
 set channel_middle [expr {$core_x1 - 75.0}]
 
 # West: pixels with their clock and reset at the intake in the south band, the
-# core clock and reset at the middle bank channel, a short way from the root gate
+# core clock and reset at the bank channel below the top row, a short way from the
+# root gate
 set pins [list rst_pix_n clk_pix pix_frame_start pix_line_start pix_valid {*}[bus pix_data 16]]
 place_group $pins west [centred [llength $pins] [expr {($core_y0 + $bottom_row) / 2.0}] 6 west] 6
 place_group {clk_core rst_core_n} west [centred 2 $middle_channel 6 west] 6

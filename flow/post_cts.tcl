@@ -4,6 +4,31 @@ set ::clock_tree_built 1
 source $::env(LPC_FUNC_SDC)
 source [file join [file dirname [info script]] flow_sdc.tcl]
 
+# SRAM clock pins. The tree gives each its own leaf buffer, sized for a flop's
+# pin, and the wire into the macro then slows the edge past the registers'
+# limit. A level that names a driver gets it on every such leaf.
+if {$::env(LPC_MACRO_CLOCK_DRIVER) ne ""} {
+  set driver_master [[ord::get_db] findMaster $::env(LPC_MACRO_CLOCK_DRIVER)]
+  set resized 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach pin_name {clk0 clk1} {
+      set net [[$inst findITerm $pin_name] getNet]
+      foreach iterm [$net getITerms] {
+        set driver [$iterm getInst]
+        if {[$iterm isOutputSignal] && [string match *__clkbuf_* [[$driver getMaster] getName]]
+            && [$driver getMaster] ne $driver_master} {
+          $driver swapMaster $driver_master
+          incr resized
+        }
+      }
+    }
+  }
+  puts "SRAM clock pins: $resized leaf drivers now $::env(LPC_MACRO_CLOCK_DRIVER)"
+}
+
 estimate_parasitics -placement
 
 # Reset trees, built ahead of the repairs below so that repair_design does not

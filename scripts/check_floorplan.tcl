@@ -9,12 +9,33 @@ foreach line [split [read $file] "\n"] {
   }
 }
 close $file
+
+# Values that the levels set, from flow/grades.mk
+set level_settings {}
+set file [open [file join [file dirname $::env(LPC_CONFIG)] grades.mk]]
+foreach line [split [read $file] "\n"] {
+  if {[regexp {^\s*([A-Za-z_0-9]+)\s*:=\s*(.*?)\s*$} $line -> name value]} {
+    while {[regexp {\$\(([A-Za-z_0-9]+)\)} $value -> inner] && [dict exists $level_settings $inner]} {
+      set value [string map [list "\$($inner)" [dict get $level_settings $inner]] $value]
+    }
+    dict set level_settings $name $value
+  }
+}
+close $file
 proc setting {name} {
-  upvar #0 settings settings
+  upvar #0 settings settings level_settings level_settings
   if {![dict exists $settings $name]} {
     error "the flow's settings lack $name"
   }
-  return [dict get $settings $name]
+  set value [dict get $settings $name]
+  if {[regexp {^\$\(\$\(GRADE\)_([A-Z_0-9]+)\)$} $value -> suffix]} {
+    set key $::env(GRADE)_$suffix
+    if {![dict exists $level_settings $key]} {
+      error "flow/grades.mk lacks $key"
+    }
+    set value [dict get $level_settings $key]
+  }
+  return $value
 }
 
 set faults {}
@@ -28,8 +49,17 @@ if {[setting MIN_ROUTING_LAYER] ne "met1" || [setting MAX_ROUTING_LAYER] ne "met
   fault "signals route on [setting MIN_ROUTING_LAYER] to [setting MAX_ROUTING_LAYER], not met1 to met4"
 }
 
-# Outline frozen at RTL freeze, in um: die and core as lower left and upper right
-set frozen [dict create DIE_AREA {0 0 2090.0 2926.0} CORE_AREA {5.06 5.44 2084.72 2918.56}]
+# Outlines of the levels, fixed once derived, in um: die and core as lower left
+# and upper right
+set outlines {
+  lpc {DIE_AREA {0 0 2090.0 2926.0} CORE_AREA {5.06 5.44 2084.72 2918.56}}
+  lpc100 {DIE_AREA {0 0 2090.0 2926.0} CORE_AREA {5.06 5.44 2084.72 2918.56}}
+  lpc5 {DIE_AREA {0 0 2280.0 3192.0} CORE_AREA {5.06 5.44 2274.70 3185.12}}
+}
+if {![dict exists $outlines $::env(GRADE)]} {
+  error "no fixed outline for $::env(GRADE)"
+}
+set frozen [dict get $outlines $::env(GRADE)]
 proc same_box {box wanted} {
   if {[llength $box] != 4} {
     return 0
@@ -107,7 +137,7 @@ if {$utilization < 0.40 || $utilization > 0.46} {
   fault [format "utilization is %.1f%%, outside 40 to 46%% before the trees and repair" [expr {100 * $utilization}]]
 }
 
-# Macros: six banks in two columns, left R0 and right MY, two coefficient macros
+# Macros: six or seven banks in two columns, left R0 and right MY, two or three coefficient macros
 # MX, none rotated, on the manufacturing grid, top edges 0.8 um above a multiple
 # of 6.9 um
 set grid [[ord::get_db_tech] getManufacturingGrid]
@@ -144,15 +174,16 @@ foreach inst $macros {
     fault "macro $name is $orient, not $wanted"
   }
 }
-if {[llength $banks] != 6 || [llength $coefs] != 2} {
-  error "found [llength $banks] banks and [llength $coefs] coefficient macros, not 6 and 2"
+set bank_count [llength $banks]
+if {!($bank_count == 6 && [llength $coefs] == 2) && !($bank_count == 7 && [llength $coefs] == 3)} {
+  error "found $bank_count banks and [llength $coefs] coefficient macros, not 6 and 2 or 7 and 3"
 }
 
 # Bank columns and rows, channels, and the strips beside the columns
 set left [lsort -real -index 1 [lmap box $banks {expr {[lindex $box 0] < $die_width / 2.0 ? $box : [continue]}}]]
 set right [lsort -real -index 1 [lmap box $banks {expr {[lindex $box 0] >= $die_width / 2.0 ? $box : [continue]}}]]
-if {[llength $left] != 3 || [llength $right] != 3} {
-  fault "the banks do not stand in two columns of three"
+if {[llength $left] != ($bank_count + 1) / 2 || [llength $right] != $bank_count / 2} {
+  fault "the banks do not stand in columns of [expr {($bank_count + 1) / 2}] and [expr {$bank_count / 2}]"
 }
 foreach column [list $left $right] {
   foreach lower [lrange $column 0 end-1] upper [lrange $column 1 end] {
@@ -320,10 +351,10 @@ foreach bterm [$block getBTerms] {
     dict set xfer $direction [expr {($kind eq "data" ? 8 : 0) + $bit}] $x
   }
   if {$name in {clk_core rst_core_n}} {
-    set channel_y0 [lindex $left 1 3]
-    set channel_y1 [lindex $left 2 1]
+    set channel_y0 [lindex $left end-1 3]
+    set channel_y1 [lindex $left end 1]
     if {[um $y] < $channel_y0 || [um $y] > $channel_y1} {
-      fault "port $name is not at the middle bank channel"
+      fault "port $name is not at the bank channel below the top row"
     }
   }
 }

@@ -124,6 +124,36 @@ foreach clock {clk_core clk_pix clk_ifm clk_reg clk_xfer} {
   puts $report [format "%-13s %-6s %-9s %6d %9.3f %6.3f %10.3f %10.3f  %-5s %s .. %s" $corner $mode $clock \
     [llength $sinks] $insertion $skew $sink_slew [lindex $worst_slew 0] $verdict [lindex $earliest 1] [lindex $latest 1]]
 }
+
+# SRAM clock pins, which the sign-off's clock slew leaves out. A level that sets
+# LPC_MACRO_CLOCK_SLEW holds them at the typical corner to that figure, as the
+# registers' clock pins are held.
+set macro_pins {}
+foreach cell [get_cells -hierarchical -filter "ref_name =~ sky130_sram_*"] {
+  foreach name {clk0 clk1} {
+    lappend macro_pins [get_pins [get_full_name $cell]/$name]
+  }
+}
+if {[llength $macro_pins] == 0} {
+  error "no SRAM clock pin found"
+}
+set worst_macro {0.0 none}
+set latest_macro 0.0
+foreach pin $macro_pins {
+  set value [slew $pin]
+  if {$value > [lindex $worst_macro 0]} {
+    set worst_macro [list $value [get_full_name $pin]]
+  }
+  set latest_macro [expr {max($latest_macro, [latency $pin])}]
+}
+set verdict ok
+set macro_limit [expr {[info exists ::env(LPC_MACRO_CLOCK_SLEW)] ? $::env(LPC_MACRO_CLOCK_SLEW) : ""}]
+if {$macro_limit ne "" && $corner eq "tt_025C_1v80" && [lindex $worst_macro 0] > $macro_limit} {
+  lappend failures "$corner $mode SRAM clock pins: slew [format %.3f [lindex $worst_macro 0]] ns at [lindex $worst_macro 1] over $macro_limit ns"
+  set verdict over
+}
+puts $report [format "%-13s %-6s %-9s %6d %9.3f %6s %10.3f %10s  %-5s %s" $corner $mode sram_clk \
+  [llength $macro_pins] $latest_macro - [lindex $worst_macro 0] - $verdict [lindex $worst_macro 1]]
 close $report
 
 if {[llength $failures] > 0} {

@@ -1,0 +1,23 @@
+# Machair-LPC corrector, 5-tap derivative (lpc5): the same RTL at TAPS = 5, with
+# seven line banks and three coefficient macros on an outline of its own
+include = ["signoff/lpc5.limits.toml", "signoff/lpc_block.toml", "signoff/lpc5_sources.toml"]
+
+design = "design_lpc5.json"
+
+[vars]
+build = "build/lpc5"
+final = "build/lpc5/final"
+synth = "build/lpc5/synth"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lpc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lpc_shift.sdc"]
+
+[files]
+synth = "$synth/lpc.v"
+def = "$final/lpc.def"
+gds = "$final/lpc.gds"
