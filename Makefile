@@ -54,7 +54,7 @@ PLACE_SCRIPTS := flow/config.mk flow/scan_cells.tcl flow/scan_stitch.tcl flow/pl
 .PHONY: all constraints check-constraints-made synth unit-cells floorplan gplace place ci-flow check-floorplan check-constraints early timing clean FORCE \
 	function equivalence test signoff release cts grt route final views views-check clock-trees routed-timing handoff \
 	power-sources check-power-sources check-supply-pins check-hold-exceptions power-breakdown \
-	grade-test grade-signoff grade-release check-footprint grade-bench id-bench eco-test check-released
+	grade-test grade-signoff grade-release check-footprint grade-bench id-bench eco-test check-released unit-benches
 all: place handoff
 
 # A target followed by a grade's name runs for that grade alone: make place-lpc100,
@@ -72,7 +72,7 @@ $(foreach grade,$(GRADES) $(ECOS),$(eval $(call grade_target,$(grade))))
 # that grade alone
 SETTINGS_synth = $(SYNTH) -sdc $(FUNC_SDC) -rtl $(RTL)
 SETTINGS_floorplan = grade $(GRADE), setup margin at the floorplan $($(GRADE)_FLOORPLAN_SETUP_MARGIN)
-SETTINGS_cts = grade $(GRADE), setup margin $($(GRADE)_SETUP_MARGIN), repair $($(GRADE)_TREE_REPAIR), scan-enable tree $($(GRADE)_SCAN_ENABLE_TREE)$(if $($(GRADE)_MACRO_CLOCK_DRIVER), and SRAM clock drivers $($(GRADE)_MACRO_CLOCK_DRIVER))$(if $($(GRADE)_ROOT_GATE_CENTRED), and the root gate centred)$(if $($(GRADE)_TREE_SLEW), and tree slew $($(GRADE)_TREE_SLEW))
+SETTINGS_cts = grade $(GRADE), setup margin $($(GRADE)_SETUP_MARGIN), repair $($(GRADE)_TREE_REPAIR), scan-enable tree $($(GRADE)_SCAN_ENABLE_TREE)$(if $($(GRADE)_MACRO_CLOCK_DRIVER), and SRAM clock drivers $($(GRADE)_MACRO_CLOCK_DRIVER))$(if $($(GRADE)_ROOT_GATE_CENTRED), and the root gate centred)$(if $($(GRADE)_TREE_SLEW), and tree slew $($(GRADE)_TREE_SLEW))$(if $($(GRADE)_LONG_CLOCK_NET), and size 16 on clock nets over $($(GRADE)_LONG_CLOCK_NET) um)
 SETTINGS_grt = grade $(GRADE), setup margin at global route $($(GRADE)_ROUTE_SETUP_MARGIN), repair $($(GRADE)_ROUTE_REPAIR)
 
 $(BUILD)/settings/%.txt: FORCE
@@ -370,7 +370,13 @@ eco-test: $(RTL)
 	$(MAKE) --no-print-directory function FUNCTION_CHECKS=lock,design,bench
 	$(MAKE) --no-print-directory id-bench grade-bench
 
-grade-test: function ci-flow equivalence early $(GRADE_BENCH) $(ID_BENCH)
+# The unit testbenches at each level's taps (4 on lpc, 5 on lpc5)
+UNIT_BENCHES := $(if $(filter lpc lpc5,$(GRADE)),unit-benches)
+
+unit-benches: $(RTL)
+	tools/unit_benches.sh $(DESIGN) $(BUILD)/unit
+
+grade-test: function ci-flow equivalence early $(GRADE_BENCH) $(ID_BENCH) $(UNIT_BENCHES)
 
 # The fast grade at 10.000 ns with filter settings scaled from an lpc
 # configuration, against the model and against lpc's correction

@@ -85,6 +85,7 @@ export SETUP_SLACK_MARGIN = $($(GRADE)_SETUP_MARGIN)
 export LPC_SCAN_ENABLE_TREE = $($(GRADE)_SCAN_ENABLE_TREE)
 export LPC_MACRO_CLOCK_DRIVER = $($(GRADE)_MACRO_CLOCK_DRIVER)
 export LPC_ROOT_GATE_CENTRED = $($(GRADE)_ROOT_GATE_CENTRED)
+export LPC_LONG_CLOCK_NET = $($(GRADE)_LONG_CLOCK_NET)
 
 # Global route. Hold in shift and antenna repair, with a margin of our own,
 # follow in a session of their own (flow/shift_hold.tcl).

@@ -23,6 +23,8 @@
 #                  sinks before the tree is built
 #   _TREE_SLEW     slew in ns that the clock tree builder aims at, at the
 #                  slow corner; the library's limit if unset
+#   _LONG_CLOCK_NET  length in um above which a clock net's tree cell takes
+#                  size 16 after the tree is built; none if unset
 #   _MACRO_CLOCK_SLEW  limit on the SRAM clock pins' slew at the typical
 #                  corner in make signoff, none if unset
 #   _TREE_REPAIR, _ROUTE_REPAIR  failing: setup repair at the tree stage or at
@@ -88,6 +90,7 @@ lpc5_MACRO_CLOCK_DRIVER := sky130_fd_sc_hd__clkbuf_16
 lpc5_MACRO_CLOCK_SLEW := 0.150
 lpc5_ROOT_GATE_CENTRED := 1
 lpc5_TREE_SLEW := 0.15
+lpc5_LONG_CLOCK_NET := 400
 lpc5_ROUTE_SETUP_MARGIN := 0
 lpc5_SCAN_ENABLE_TREE := 0
 lpc5_TREE_REPAIR := all

@@ -29,6 +29,38 @@ if {$::env(LPC_MACRO_CLOCK_DRIVER) ne ""} {
   puts "SRAM clock pins: $resized leaf drivers now $::env(LPC_MACRO_CLOCK_DRIVER)"
 }
 
+# Long clock nets. Their wire delay at the slow corner, which the tree builder
+# underestimates, set lpc5's latest sinks 0.25 ns after the rest, behind a
+# clkbuf_8 driving 760 um. A level that gives a length has every tree cell on
+# a longer net take the largest size of its kind.
+if {$::env(LPC_LONG_CLOCK_NET) ne ""} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set resized 0
+  foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {![string match clkbuf_* [$inst getName]] || ![regexp {^(sky130_fd_sc_hd__clk(buf|inv))_([0-9]+)$} $master_name -> family]} {
+      continue
+    }
+    set net [[lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getNet]
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {$found} {
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+    if {$span > $::env(LPC_LONG_CLOCK_NET) && $master_name ne "${family}_16"} {
+      $inst swapMaster [[ord::get_db] findMaster ${family}_16]
+      incr resized
+    }
+  }
+  puts "Long clock nets: $resized tree cells now of size 16"
+}
+
 estimate_parasitics -placement
 
 # Reset trees, built ahead of the repairs below so that repair_design does not
