@@ -1254,16 +1254,18 @@ module lpc_tb;
   endfunction
 
   // The bank of a line is free once no output line can need it: the east port has
-  // finished the last line that reads it, or has started a later one.
+  // finished the last line that reads it, or has started a later one. Output lines
+  // up to index - TAP_FIRST read it, and the last of them that can be produced counts.
   function automatic bit certainly_freed(input_line line, longint at);
     frame_record frame;
     int release_index;
     frame = frames[line.frame];
     if (frame.abandon_edge >= 0 && frame.abandon_edge <= at)
       return 1'b1;
-    release_index = line.index + 1 < frame.frame_lines ? line.index + 1 : frame.frame_lines - 1;
-    if (release_index > line.index && (!frame.lines[release_index].counted || frame.lines[release_index].dropped))
-      release_index = line.index;
+    release_index = line.index - TAP_FIRST < frame.frame_lines ? line.index - TAP_FIRST : frame.frame_lines - 1;
+    while (release_index > line.index &&
+           (!frame.lines[release_index].counted || frame.lines[release_index].dropped))
+      release_index--;
     if (key_at(done_edge, done_key, at) >= line_key(frame.number, release_index))
       return 1'b1;
     return key_at(started_edge, started_key, at) > line_key(frame.number, release_index);
@@ -1276,9 +1278,9 @@ module lpc_tb;
     int last_reader;
     frame = frames[line.frame];
     last_reader = line.index;
-    if (line.index + 1 < frame.frame_lines && frame.lines[line.index + 1].drop_known &&
-        present_of(frame.lines[line.index + 1]) == ANSWER_YES)
-      last_reader = line.index + 1;
+    for (int reader = line.index + 1; reader <= line.index - TAP_FIRST && reader < frame.frame_lines; reader++)
+      if (frame.lines[reader].drop_known && present_of(frame.lines[reader]) == ANSWER_YES)
+        last_reader = reader;
     return key_at(near_edge, near_key, at) < line_key(line.frame, last_reader);
   endfunction
 
