@@ -101,7 +101,10 @@ Each run is ``signoff run CONFIG --only ... --out build/h-bench5/NAME``.
 The lock check passed on ``lpc`` (3 of 3 items) and on the ECO (2 of 2), since
 tb/lpc_tb.sv is no longer compared. On ``lpc5`` test=backpressure (seed 19) now
 gives "50 expected, 37 compared bit for bit, 5 flagged, 8 skipped" and passes.
-The other ten runs print the same line counts as before the change.
+The other ten runs print the same line counts as before the change. On ``lpc``
+we also built release 1.4's testbench against the same RTL outside the tree
+(build/h-bench5/r14-lpc), and each of its eleven runs prints the same line
+counts and verdict as the new testbench in after-lpc.
 
 Coverage and mutants on lpc5
 ============================
