@@ -260,6 +260,46 @@ reports and the changes that followed.
      -
      - 0
      - 0.577
+   * - lpc5_first.rst, ``lpc5`` first synthesis (commit 0d9a623)
+     - synthesis, 42,595 cells
+     - (estimate)
+     -
+     -
+     -
+     -
+     - 0.425
+   * - lpc5_first.rst, ``lpc5`` first tree (working tree after 0d9a623)
+     - hand-off views; clk_core insertion 4.212 ns at ss
+     -
+     -
+     -
+     - 132 tracks, free
+     - 0
+     -
+   * - lpc5_signoff.rst, ``lpc5`` first sign-off (working tree after 0e1980c)
+     - sign-off; 4 slew misses on the pix reset tree
+     - +1.346
+     - 0
+     - +0.075
+     -
+     - 0
+     - 0.617
+   * - lpc5_signoff.rst, ``lpc5`` kept layout (commit f3f4d51)
+     - SIGNOFF PASS with --record
+     - +1.409
+     - 0
+     - +0.079
+     - 143 tracks, free
+     - 0
+     - 0.626
+   * - bench_5tap.rst, top-level testbench on ``lpc5``, ``lpc`` and the ECO
+     - bench, coverage, mutants
+     -
+     -
+     -
+     -
+     -
+     -
 
 The first sign-off ran on the layout of an earlier flow state, before the final
 hold and tree settings of layout_first.rst. signoff_second.rst is the run on the
@@ -279,5 +319,8 @@ handoff writes them), and lpc_placed.png the placement of the last make place.
 The lpc100_*.png pictures are the same views of the 100 MHz grade (make
 handoff-lpc100). lpc100_eco1_routed.png and lpc100_eco1_edge.png show the layout
 of ECO lpc100_eco1 (make handoff-lpc100_eco1), and lpc100_eco1_cone.png its new
-cells in the rebuilt cone of reg_rdata bits 1 and 0 (eco/cone_image.tcl).
+cells in the rebuilt cone of reg_rdata bits 1 and 0 (eco/cone_image.tcl). The
+lpc5_*.png pictures are the same views of the 5-tap level (make place-lpc5 and
+make handoff-lpc5). open_items.rst keeps the items carried from releases 1.2 to
+1.4 that fail no check.
 

@@ -1,0 +1,37 @@
+===========================================
+Open items carried from releases 1.2 to 1.4
+===========================================
+
+These items were found in releases 1.2 to 1.4 and still stand in release 1.5.
+None of them fails a check. The README lists the targets that are missed.
+
+* The ECO's router moved the wires of two clk_core leaf nets and four reset tree nets
+  (clk_core skew 0.312 to 0.315 ns), since no wire of a clock can be held in that step.
+* The ECO keeps release 1.3's metal fill and generates none of its own.
+* The scan_en net keeps the repair chains (1,063 cells, 7,219 um2), since a tree gave
+  722 cells and 7,336 um2. No other fanout or slew target was tried.
+* The fast grade catches 80.0% to 85.0% of control mutants, as the held-open filter gate
+  (98) survives when its equivalence analysis times out. The other survivors are in
+  runs/release_1_3.rst.
+* The top-level testbench rounds its core period once too often
+  (``longint'(period * 1000.0 + 0.5)``), giving 12.122, 9.951 and 10.001 ns, within 1%.
+* The grade bench runs in coverage and mutants but not at a release, and checks one
+  stage motion without a reversal of X.
+* The filter's 64-cycle flyback bound is always looser than the line rule, so no test sees it.
+* ``lpc100``'s stop runs span 48,347 and 47,652 core cycles at 9.95 ns against 50,000.
+* The timing by path class (scripts/path_classes.tcl) reads each class's worst path only.
+* ``lpc``'s recovery fell by up to 0.917 ns (func) and 1.683 ns (shift) against release
+  1.2 and stays positive. The 350 um repeaters are the likely, untraced cause.
+* The SRAM clock pins see 0.174 ns (``lpc``) and 0.203 ns (``lpc100``) of slew at typical,
+  held only by the constraints' 0.5 ns, as the sign-off's 150 ps counts flops alone.
+* Hold repair at global route added 109 cells on ``lpc100`` and 49 on ``lpc``, cause not traced.
+* No gate sits under the root gate (7.70 mW of quiet registers) or on the SRAM clocks.
+  Trial gates made clk_core 0.3 to 0.4 ns later, and gates in place of tree buffers
+  were not tried.
+* The four directed runs are scenes of test=registers, test=geometry and test=backpressure,
+  since the sign-off allows at most 12 runs of a testbench.
+* Reset cases not run, and three faults that no test can catch, are in runs/stop_restart.rst.
+* The drop is static and fed at the die edge (doc/integration.rst, Power), and no
+  chip-level route onto the pins was tried.
+* The sign-off's rtl check leaves 641 (``lpc``) and 654 (``lpc100``) multiplier compare
+  points to random cycles, and the routed netlist proof covers them.
