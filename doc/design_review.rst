@@ -4,9 +4,9 @@ Design review
 
 The plan was reviewed twice against the requirements, each time by readers who had
 no part in it and worked concrete cases through it. The plans of the release 1.1
-supply change, the release 1.2 recovery, the release 1.3 speed grade and the
-release 1.4 grade code in the ID register were each reviewed once more before the
-work began. These tables keep every fault that the
+supply change, the release 1.2 recovery, the release 1.3 speed grade, the
+release 1.4 grade code in the ID register and the release 1.5 derivative
+``lpc5`` were each reviewed once more before the work began. These tables keep every fault that the
 reviews showed, with its failing case, the fix, and the bench run or check that
 covers it. Bench runs are named by their plusargs
 (test=NAME). "Four-state reset script" is the four-state simulation of each reset alone
@@ -519,3 +519,81 @@ Release 1.4: grade code in the ID register
        the grade by bits 7:0 from release 1.4, and that a release 1.3 ``lpc100`` must
        be known from the chip's clock plan.
      - the integration notes (documentation only)
+
+
+Release 1.5: the 5-tap derivative
+=================================
+
+The plan of release 1.5 adds ``lpc5``, the same RTL at TAPS = 5 with seven line
+banks and three coefficient macros, and takes TAPS and the ID code from each
+level's design description. It was read once against the requirements, with the
+locked testbench, model, package and ECO files as evidence where a case turned
+on them. Rows 47 to 51 keep its two serious and three minor findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 9 33 30 24
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - 47
+     - serious
+     - The top-level testbench frees a bank once output line i + 1 has read input
+       line i (certainly_freed, certainly_held), which holds at 3 and 4 taps only.
+       At 5 taps output line i + 2 reads it too, and the RTL rightly keeps the
+       bank. In test=backpressure (seed 19) a long east stall early in output line
+       9 of frame 1 holds frame 1 lines 7 to 9 and frame 2 lines 0 to 3, all seven
+       banks, so the design drops frame 2 line 4. The bench frees line 7 after
+       output line 8, counts six banks and reports line 4 as never produced.
+     - The testbench leaves the lock for release 1.5. Its last reader becomes
+       output line i - TAP_FIRST, and any other change needs a 5-tap run as its
+       reason. Every check stays, 4-tap behaviour is unchanged, each change is
+       listed against release 1.4, and the bench is locked again after the
+       release. The model stays locked.
+     - test=backpressure (seed 19) and every other run of the testbench on
+       ``lpc5``, and unchanged on ``lpc`` and the ECO (runs/bench_5tap.rst)
+   * - 48
+     - serious
+     - The package takes the ID code from a define so that ``lpc5`` can read its
+       own. The ECO's patch edits exactly that line and is applied without fuzz,
+       so it is rejected, ``lpc100_eco1`` no longer builds, and make signoff and
+       make release fail.
+     - The ECO takes code 0x02 from its own design description, which lists the
+       RTL as it stands. Its final DEF is compared by sha256 with that of release
+       1.4, which shows that it still builds the released layout.
+     - the ECO's start check and the final DEF against
+       released/lpc100_eco1_release_1_4.sha256 in make signoff, with its
+       equivalence proof and ID bench
+   * - 49
+     - minor
+     - A die-area ceiling of 7,550,000 um2 was said to cover 20% of cell-area
+       growth. By the rule of ``lpc``'s outline (10 um width steps, its core
+       margins) the largest die under it is 2,320 x 3,248 um, which holds
+       0.720 mm2 of cells, 14% over the estimate. 20% (0.756 mm2) needs
+       2,340 x 3,276 um.
+     - The ceiling is 7,670,000 um2 in the sign-off limits, and the specification
+       gives the derivation.
+     - the sign-off's goals on ``lpc5``, and the floorplan check at 45% and 1.4
+   * - 50
+     - minor
+     - The plan called cells = 86,000 a cap. The sign-off's size check allows 1.5
+       times the setting, so synthesis could reach 129,000 cells, three times the
+       estimate.
+     - The specification states the setting and the 1.5 factor, and the
+       synthesis record gives the synthesized count against the 43,000 estimate.
+     - the sign-off's size check on ``lpc5``, and runs/lpc5_synthesis.rst (to
+       come)
+   * - 51
+     - minor
+     - Release 1.4 gave ID bits 7:0 to the clock grade. ``lpc5`` at 82.5 MHz
+       reading 0x03 would make software that takes any value other than 0x01 as
+       the 100 MHz grade load a MAX_AGE of 1,818 cycles, 22 us in place of
+       18.2 us, and use samples that should be flagged as stale.
+     - Bits 3:0 keep the clock grade and bits 7:4 give the derivative (0 for 4
+       taps, 1 for 5 taps), so ``lpc5`` reads 0x4C504311 and the released parts
+       keep their values.
+     - the ID bench on every level (``lpc``, the ECO and ``lpc5``), and the
+       registers run of the top-level testbench

@@ -2,10 +2,11 @@
 Integration notes
 =================
 
-The corrector is a hard sky130hd block of 2090 x 2926 um. It sits between the
-detector front end on its west side and the defect detector on its east side, and
-the statistics bus passes through it from north to south. Signals use met1 to
-met4, and the power grid ends in met5 straps, which are the block's supply pins.
+The corrector is a hard sky130hd block of 2090 x 2926 um, or 2280 x 3192 um in
+its 5-tap form. It sits between the detector front end on its west side and the
+defect detector on its east side, and the statistics bus passes through it from
+north to south. Signals use met1 to met4, and the power grid ends in met5 straps,
+which are the block's supply pins.
 
 The block comes in two speed grades, built from one RTL and one flow,
 ``lpc`` with clk_core at 82.5 MHz (12.121 ns) and ``lpc100`` at 100 MHz
@@ -16,27 +17,36 @@ step draws the supply straps and pins out to the die edges itself, so there is
 no supply ECO. ``lpc``'s layout is that of release 1.3, which make builds from
 commit d7292ae's flow. From release 1.4 the 100 MHz grade is the ECO
 ``lpc100_eco1``, which changes only the ID register on ``lpc100``'s release 1.3
-layout (section Grade code).
+layout (section ID code).
+
+From release 1.5 the block also comes as ``lpc5``, a derivative with five taps in
+each direction, seven line banks and three coefficient macros, at 82.5 MHz with
+``lpc``'s constraints. It has the same signal pins on the same sides and in the
+same order, but its own outline, pin positions and supply pins, so it needs a
+slot of its own (section Placement and pins). Software tells it apart by the ID
+register.
 
 Every figure on this page names the run or report that gave it. Power, current,
 drop, slack and clock arrival come from the sign-off run of each grade on its
 release 1.3 layout, the tree figures from make clock-trees on the same layouts.
-Where a figure differs between the grades, both are given. The ECO's own figures
-are not yet measured, so the ``lpc100`` figures are those of the layout that it
-starts from.
+Where a figure differs between the grades, both are given. The ``lpc100`` figures
+are those of the layout that the ECO starts from, and the ECO's own figures, which
+its record run measured on the layout of commit 1e58a5e, are in the run record of
+the ECO. The ``lpc5`` figures come from its recorded sign-off run (run record
+"lpc5: sign-off of the layout") and from make clock-trees on the same layout.
 
 
 Hand-off views
 ==============
 
-Each grade's views are written under the same file names to a folder of its
+Each level's views are written under the same file names to a folder of its
 own, and make reads them back one corner a session as the chip will.
 
 .. list-table::
    :header-rows: 1
    :widths: 20 30 50
 
-   * - Grade
+   * - Level
      - Folder
      - Written by
    * - ``lpc``, 82.5 MHz
@@ -49,6 +59,9 @@ own, and make reads them back one corner a session as the chip will.
      - build/lpc100/handoff/
      - make handoff-lpc100, from the layout that the ECO starts from. These
        views read ID 0x4C504301, the code of ``lpc``, and are superseded.
+   * - ``lpc5``, 5 taps, 82.5 MHz
+     - build/lpc5/handoff/
+     - make handoff-lpc5, from its own layout
 
 The run records stay with the block's repository under runs/, with one row each
 in runs/README.rst.
@@ -64,15 +77,16 @@ in runs/README.rst.
      - the routed block with its metal fill in the top cell, the kit's SRAM
        layouts merged, and the pin shapes also drawn as metal so that a wire
        from the chip ends on metal
-     - the grade's final layout
+     - the level's final layout
    * - lpc.lef
      - outline, signal pins, the vccd1 and vssd1 straps, an obstruction over the
        whole outline on every layer up to met4, and on met5 everywhere but over
        the supply pins
-     - the grade's final layout, one footprint for both grades
+     - the level's final layout, one footprint for ``lpc`` and ``lpc100`` and
+       another for ``lpc5``
    * - lpc.v
      - final netlist of the routed block, scan chains stitched
-     - the grade's final layout
+     - the level's final layout
    * - lpc_ss_100C_1v60.lib, lpc_tt_025C_1v80.lib, lpc_ff_n40C_1v95.lib
      - extracted timing model of the functional mode at the grade's clk_core
        period
@@ -100,11 +114,13 @@ reference pin of each input and output delay instead, and need no helper at the
 chip level.
 
 make views-check reads the LEF and each Liberty view back, one corner a session,
-as the chip will. They agree on all 498 signal pins at all three corners in both
-grades (build/lpc/views_check.rpt and build/lpc100/views_check.rpt). The
-sign-off of each grade ran 236 DRC rules on the GDS with no marker and found LVS
-clean, with the SRAMs as black boxes (sign-off, drc and lvs). It did not check
-metal density, which the chip's check will be the first to see.
+as the chip will. They agree on all 498 signal pins at all three corners on every
+level (build/lpc/views_check.rpt, build/lpc100/views_check.rpt and
+build/lpc5/views_check.rpt). The sign-off of each level ran 236 DRC rules on the
+GDS with no marker and found LVS clean, with the SRAMs as black boxes (sign-off,
+drc and lvs). It did not check metal density, which the chip's check will be the
+first to see. Note that ``lpc5``'s views carry the same file names as the others,
+so a chip that takes them must keep the folders apart.
 
 
 Placement and pins
@@ -113,59 +129,77 @@ Placement and pins
 The block is taller than wide because the pass-through crosses it from north to
 south. Pins are grouped by side next to the logic they serve, with met2 pins on
 the north and south edges and met3 pins on the west and east edges. Positions are
-pin centres in um from the block's south-west corner (hand-off LEF).
+pin centres in um from the block's south-west corner (hand-off LEF of each level).
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 48 14 28
+   :widths: 8 40 8 22 22
 
    * - Side
      - Pins
      - Layer
-     - Position (um)
+     - ``lpc``, ``lpc100`` (um)
+     - ``lpc5`` (um)
    * - west
      - rst_pix_n, clk_pix, pix_frame_start, pix_line_start, pix_valid,
        pix_data[15:0], at the intake in the south band
      - met3
      - y 57.5 to 139.1
+     - y 57.5 to 139.1
    * - west
-     - clk_core, rst_core_n, in the channel between the middle and top bank rows
+     - clk_core, rst_core_n, in the bank channel below the top row
      - met3
      - y 1142.7, 1146.8
+     - y 1639.8, 1643.9
    * - north
      - clk_reg, rst_reg_n, reg_*
      - met2
      - x 538.0 to 821.3
+     - x 343.9 to 627.2
    * - north
      - clk_ifm, rst_ifm_n, ifm_*
      - met2
      - x 1138.3 to 1381.2
+     - x 943.7 to 1186.6
    * - north
      - xfer_in_ctrl[7:0], xfer_in_data[127:0], then clk_xfer and rst_xfer_n
      - met2
      - x 1946.5 to 2072.5
+     - x 2136.5 to 2262.5
    * - east
      - out_*, between the top bank row and the coefficient macros
      - met3
      - y 1594.3 to 1728.9
+     - y 2091.3 to 2226.0
    * - south
      - scan_en, scan_mode, scan_in[9:0], scan_out[9:0], below the spine
      - met2
      - x 911.5 to 1027.4
+     - x 1007.2 to 1123.1
    * - south
      - xfer_out_ctrl[7:0], xfer_out_data[127:0]
      - met2
      - x 1946.5 to 2070.7
+     - x 2136.5 to 2260.7
+
+``lpc5`` keeps every one of the 498 signal pins on the same side and layer and in
+the same order as ``lpc``. Only the positions move with the new outline and
+floorplan. The pixel pins stay where they are. clk_core, rst_core_n and the out_*
+group move up 497 um with the top bank row, the scan pins move 96 um east with the
+spine's centre, and the register and interferometer groups sit about 194 um
+further west. The north edge is at y = 3191.755 um and the east edge at
+x = 2279.6 um (pin centres), against 2925.755 and 2089.6 um on ``lpc``.
 
 The xfer pins lie in bit order from west to east on both edges, with the eight
 control bits at the west end, and each output pin lies straight below its input
 pin. The statistics bus therefore passes the block without a crossing. The pins
-sit on every second met2 track, 0.92 um apart.
+sit on every second met2 track, 0.92 um apart, and on every level the group ends
+17.5 um from the east edge.
 
 The pin placement writes xfer_pin_order.txt, and make handoff copies it beside
 the LEF. After one comment line it has 272 lines, each with a pin name and the
 pin centre in um: first the 136 north pins from west to east, then the 136 south
-pins in the same order. For example:
+pins in the same order. For example, on ``lpc``:
 
 .. code-block:: text
 
@@ -175,8 +209,19 @@ pins in the same order. For example:
    xfer_out_ctrl[0] 1946.490 0.245
    xfer_out_data[127] 2070.690 0.245
 
+and on ``lpc5``:
+
+.. code-block:: text
+
+   xfer_in_ctrl[0] 2136.470 3191.755
+   xfer_in_data[0] 2143.830 3191.755
+   xfer_in_data[127] 2260.670 3191.755
+   xfer_out_ctrl[0] 2136.470 0.245
+   xfer_out_data[127] 2260.670 0.245
+
 clk_xfer and rst_xfer_n follow the data at the east end of the north group
-(x 2071.61 and 2072.53) and are not in the file.
+(x 2071.61 and 2072.53 on ``lpc``, 2261.59 and 2262.51 on ``lpc5``) and are not
+in the file.
 
 
 Power
@@ -185,29 +230,43 @@ Power
 vccd1 and vssd1 are the only supply pins. The grid has met1 rails under the cells,
 met4 straps running north to south and met5 straps running west to east, both at
 a 150 um pitch and 1.6 um wide. Each full met5 strap runs from the west to the
-east die edge (x = 0 to 2090 um) and is one pin shape.
+east die edge (x = 0 to 2090 um, or to 2280 um on ``lpc5``) and is one pin shape.
 
-.. list-table:: Supply pins (hand-off LEF)
+.. list-table:: Supply pins (hand-off LEF of each level)
    :header-rows: 1
-   :widths: 12 44 44
+   :widths: 16 10 36 38
 
-   * - Net
+   * - Level
+     - Net
      - Pin shapes, each from the west to the east edge
      - met5 wires that are not pins
-   * - vccd1
+   * - ``lpc``, ``lpc100``
+     - vccd1
      - 19, lower edges from y = 117.14 to 2817.14 um at a 150 um pitch
      - one at y = 647.33 um from x = 5.06 to 1918.36 um
-   * - vssd1
+   * - ``lpc``, ``lpc100``
+     - vssd1
      - 20, lower edges from y = 42.14 to 2892.14 um at a 150 um pitch
      - two at y = 1143.30 um, from x = 41.76 to 643.36 and from 1091.76 to
        1993.36 um
+   * - ``lpc5``
+     - vccd1
+     - 21, lower edges from y = 117.14 to 3117.14 um at a 150 um pitch
+     - one at y = 647.33 um from x = 5.06 to 868.36 um, and two at
+       y = 2156.50 um, from x = 116.76 to 868.36 and from 1316.76 to 1918.36 um
+   * - ``lpc5``
+     - vssd1
+     - 21, lower edges from y = 42.14 to 3042.14 um at a 150 um pitch
+     - two at y = 1143.30 um and two at y = 1639.70 um, each pair from
+       x = 41.76 to 643.36 and from 1391.76 to 2143.36 um
 
 met5 is the kit's top metal, so the chip joins the pins with met5 wires that run
 onto them from outside the outline, at either edge or both. The LEF obstructs
 met5 over the whole outline except over each pin, grown by the met5 spacing of
-1.6 um on both sides, so every pin is open along its whole length. The three short
-wires in the table lie under the obstruction. They are fed through met4 and need
-no connection from the chip. Note that the short vccd1 wire lies 3.6 um above the
+1.6 um on both sides, so every pin is open along its whole length. The short
+wires in the table (three on ``lpc``, seven on ``lpc5``) lie under the
+obstruction. They are fed through met4 and need no connection from the chip. Note
+that on every level the short vccd1 wire at y = 647.33 um lies 3.6 um above the
 vssd1 pin at y = 642.14 um, inside the obstruction.
 
 On the workload at tt_025C_1v80, ``lpc`` takes 121.0 mW, of which 81.9 mW are the
@@ -215,17 +274,19 @@ eight SRAMs as the sign-off counts them (their Liberty power and 6 mW each) and
 39.1 mW the standard cells. ``lpc100`` takes 133.2 mW, of which 89.0 mW are the
 SRAMs and 44.2 mW the standard cells (sign-off of each grade, power). It draws
 12.2 mW more because it runs clk_core at 10 ns, so its clk_core registers and
-macro ports switch 21% more often. That is about 67 mA on each rail at 1.80 V
-for ``lpc`` and 74 mA for ``lpc100``. The sign-off feeds each
+macro ports switch 21% more often. ``lpc5`` takes 145.45 mW, of which 101.6 mW
+are the ten SRAMs and 43.9 mW the standard cells (its sign-off, power). That is
+about 67 mA on each rail at 1.80 V for ``lpc``, 74 mA for ``lpc100`` and 81 mA
+for ``lpc5``. The sign-off feeds each
 rail at both ends of every pin, on the die edge, and reads the current that
 enters at each end from its drop analysis (scripts/edge_current.py on
 ir/NET.current.csv):
 
-.. list-table:: Current per edge, both edges fed (sign-off of each grade, ir)
+.. list-table:: Current per edge, both edges fed (sign-off of each level, ir)
    :header-rows: 1
    :widths: 14 14 16 16 20 20
 
-   * - Grade
+   * - Level
      - Rail
      - West (mA)
      - East (mA)
@@ -255,10 +316,24 @@ ir/NET.current.csv):
      - 34.82
      - 20 and 20
      - 5.71
+   * - ``lpc5``
+     - vccd1
+     - 42.62
+     - 38.18
+     - 21 and 21
+     - 4.43
+   * - ``lpc5``
+     - vssd1
+     - 45.15
+     - 35.66
+     - 21 and 21
+     - 4.95
 
 The largest current at one end is about a third of what a 1.6 um met5 strap may
 carry (16.3 mA by the technology LEF's DCCURRENTDENSITY). With one edge fed, that
-edge carries all 67 or 74 mA, and the drop has not been measured for that case.
+edge carries all 67, 74 or 81 mA, and the drop has not been measured for that
+case. ``lpc5``'s feed points are listed in signoff/lpc5_sources.toml, 21 pin ends
+per rail on each edge, and those of the other levels in signoff/lpc_sources.toml.
 
 .. list-table:: Static drop, fed at the pin ends on both edges (sign-off, ir)
    :header-rows: 1
@@ -273,6 +348,9 @@ edge carries all 67 or 74 mA, and the drop has not been measured for that case.
    * - ``lpc100``, release 1.3
      - 0.870% (15.7 mV), at a buffer of the gated clk_core tree
      - 0.929% (16.7 mV), at the same SRAM
+   * - ``lpc5``, release 1.5
+     - 1.143% (20.6 mV), at coefficient macro 1
+     - 0.950% (17.1 mV), at the same SRAM
    * - ``lpc``, release 1.2, for comparison
      - 0.786% (14.2 mV)
      - 0.851% (15.3 mV)
@@ -298,7 +376,7 @@ The five clocks are asynchronous to each other in the functional mode.
      - At the chip level
      - Port budgets count from
    * - clk_core
-     - 12.121 on ``lpc``, 10.000 on ``lpc100``
+     - 12.121 on ``lpc`` and ``lpc5``, 10.000 on ``lpc100``
      - never stopped, since the block stops its core logic itself behind a root
        gate on CONTROL.STOP
      - mean arrival
@@ -463,6 +541,52 @@ clk_pix is the exception. Its budget counts from the clk_pix pin, so the chip
 routes clk_pix and pix_* from the front end with matched delays and does not
 balance clk_pix at all.
 
+``lpc5`` has trees of its own, which its larger floor needed three settings to
+build (specification, section The 5-tap derivative). The script counts 6,020
+sinks on clk_core (6,000 flops and 20 SRAM clock pins) and the same counts as on
+``lpc`` on the other clocks. Every tree meets the insertion and skew limits at all
+three corners in both modes, and the SRAM clock pins see at most 65 ps of slew at
+tt_025C_1v80. The table gives the slow corner, with the figures taken as above.
+
+.. list-table:: Clock trees of ``lpc5``, func and shift, ss_100C_1v60
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Clock
+     - Mean arrival (ns), sign-off, clocks
+     - Latest sink (ns), make clock-trees
+     - Skew (ns), make clock-trees
+     - Port registers off the mean (ns), func, sign-off, clocks
+   * - clk_core
+     - 3.031
+     - 3.382
+     - 0.349
+     - 0.070
+   * - clk_pix
+     - 2.208
+     - 2.488
+     - 0.146
+     - 0.111
+   * - clk_ifm
+     - 1.211
+     - 1.318
+     - 0.021
+     - 0.014
+   * - clk_reg
+     - 1.380
+     - 1.509
+     - 0.179
+     - 0.116
+   * - clk_xfer
+     - 1.431
+     - 1.597
+     - 0.084
+     - 0.088
+
+The mean arrival of clk_core on ``lpc5`` is 0.266 ns later than on ``lpc``, and
+those of clk_ifm, clk_reg and clk_xfer differ by at most 0.097 ns. The chip
+balances ``lpc5`` to its own figures.
+
 
 Port timing
 ===========
@@ -526,7 +650,7 @@ cells and nets and 10% on the SRAMs' own arcs.
    * - scan controls
      - scan_en, scan_mode
      - clk_core
-     - 2.424 on ``lpc``, 2.000 on ``lpc100``
+     - 2.424 on ``lpc`` and ``lpc5``, 2.000 on ``lpc100``
      -
      - mean
 
@@ -536,79 +660,103 @@ register. "Mean" is the clock's mean arrival in the block, as in the clock table
 For the pixels the edge is the one at the clk_pix pin. pix_* must arrive at most
 7.0 ns after the clk_pix edge at the block's pins and never before it.
 
-The budgets are the same on both grades. The east side keeps its 6.0 and
+The budgets are the same on every level. The east side keeps its 6.0 and
 5.5 ns at the faster clk_core, so on ``lpc100`` the block's share of those
 paths is 2.121 ns smaller. The table gives the worst slack of each interface in
 the functional mode, setup at ss and hold at ff, from the sign-off's
-per-endpoint table of each grade (run record "Timing record of the release 1.3
-layouts", section Port budgets).
+per-endpoint table of each level (run record "Timing record of the release 1.3
+layouts", section Port budgets, and for ``lpc5`` its recorded sign-off run).
 
 .. list-table:: Worst slack by interface, functional mode (ns)
    :header-rows: 1
-   :widths: 28 18 18 18 18
+   :widths: 22 13 13 13 13 13 13
 
    * - Interface
      - Setup, ss, ``lpc``
      - Setup, ss, ``lpc100``
+     - Setup, ss, ``lpc5``
      - Hold, ff, ``lpc``
      - Hold, ff, ``lpc100``
+     - Hold, ff, ``lpc5``
    * - west pixels in
      - 4.521
      - 4.518
+     - 4.670
      - 0.391
      - 0.333
+     - 0.402
    * - interferometer in
      - 27.168
      - 27.178
+     - 27.184
      - 0.091
      - 0.087
+     - 0.094
    * - register port in
      - 14.860
      - 13.813
+     - 13.735
      - 0.132
      - 0.139
+     - 0.219
    * - register port out
      - 19.172
      - 19.092
+     - 19.024
      - 0.247
      - 0.296
+     - 0.254
    * - east pixels out
      - 4.312
      - 2.107
+     - 4.654
      - 0.368
      - 0.318
+     - 0.259
    * - east out_ready in
      - 2.220
      - 1.084
+     - 1.942
      - 0.184
      - 0.202
+     - 0.188
    * - pass-through in
      - 2.803
      - 3.025
+     - 2.649
      - 0.105
      - 0.093
+     - 0.171
    * - pass-through out
      - 2.971
      - 1.975
+     - 2.880
      - 0.319
      - 0.397
+     - 0.332
    * - scan in
      - 5.456
      - 5.683
+     - 5.348
      - 0.085
      - 0.099
+     - 0.138
    * - scan out
      - 3.967
      - 2.615
+     - 4.158
      - 0.868
      - 0.951
+     - 0.937
 
 The tightest holds at ports are scan_in[3] (+0.085 ns) and ifm_valid
 (+0.091 ns) on ``lpc``, and ifm_valid (+0.087 ns) and xfer_in_data[63]
-(+0.093 ns) on ``lpc100``, all at ff. The chip's paths to scan_in, ifm_* and
+(+0.093 ns) on ``lpc100``, and ifm_x[7] (+0.094 ns) and scan_in[3]
+(+0.138 ns) on ``lpc5``, all at ff. The chip's paths to scan_in, ifm_* and
 xfer_in_* must therefore not be faster than the 0 ns minimum. The tightest
-output setup is at the pass-through, +2.971 ns at xfer_out_data[67] on ``lpc``
-and +1.975 ns at xfer_out_ctrl[6] on ``lpc100``, at ss (sign-off, slack).
+output setup is at the pass-through, +2.971 ns at xfer_out_data[67] on ``lpc``,
++1.975 ns at xfer_out_ctrl[6] on ``lpc100`` and +2.880 ns at xfer_out_data[104]
+on ``lpc5``, at ss (sign-off, slack).
 
 The reset pins carry no budget in the functional mode. Each is asserted
 asynchronously and reaches only its domain's synchronizer, and the constraints hold
@@ -635,7 +783,7 @@ soft reset for the other four domains.
      - Reported in STATUS
    * - rst_core_n
      - clk_core
-     - 4 cycles, 48.5 ns on ``lpc`` and 40 ns on ``lpc100``
+     - 4 cycles, 48.5 ns on ``lpc`` and ``lpc5``, 40 ns on ``lpc100``
      - SOFT_RESET.CORE, bit 0
      - CORE_RESET, bit 1
    * - rst_pix_n
@@ -684,14 +832,16 @@ Bring-up
 2. Poll STATUS until CORE_RESET and SETTINGS_BUSY are 0. After a reg reset the
    port sends the reset settings to the core, and a coefficient load ends with
    reg_error until the core has acknowledged them.
-3. Read ID and take the filter settings of the grade that bits 7:0 give
-   (section Filter settings per grade).
+3. Read ID. Take the filter settings of the grade that bits 3:0 give (section
+   Filter settings per grade) and the coefficient layout of the derivative that
+   bits 7:4 give (section ID code).
 4. With CONTROL.RUN at 0, write the geometry (LINE_PIXELS, FRAME_LINES), X0,
    PITCH, the four gains, X_ORIGIN, Y_ORIGIN and MAX_AGE.
 5. Load the coefficient table one macro at a time: write COEF_INDEX with the
    macro in bits 9:8 and phase 0, then write COEF_DATA 256 times, once for each
    phase. The phase field counts itself. Macro m holds tap 2m in bits 15:0 and
-   tap 2m + 1 in bits 31:16.
+   tap 2m + 1 in bits 31:16. The 4-tap levels have macros 0 and 1, and ``lpc5``
+   also has macro 2, whose bits 31:16 are written as 0.
 6. Poll STATUS until SETTINGS_BUSY is 0, then set CONTROL.RUN. The corrector
    starts at the next frame start.
 
@@ -726,8 +876,9 @@ cycles (specification, section Line filter). A configuration written for ``lpc``
 therefore gives a different filter on ``lpc100``, and four settings must be scaled
 to keep the same behaviour for the same stage. MAX_AGE, GAIN_PITCH and GAIN_D grow
 by 100/82.5, and GAIN_V shrinks by 82.5/100. Every other setting keeps its value.
-Software reads ID bits 7:0 and loads the column of the table below that belongs
-to the grade, 0x01 for ``lpc`` and 0x02 for ``lpc100``.
+Software reads the grade in ID bits 3:0 and loads the column of the table below
+that belongs to it, 1 for ``lpc`` and ``lpc5`` and 2 for ``lpc100``. ``lpc5``
+counts the same core cycles as ``lpc`` and takes ``lpc``'s column.
 
 For example, MAX_AGE = 1,500 on ``lpc`` accepts samples up to 18.2 us old. The
 same 18.2 us on ``lpc100`` is 1,500 x 100/82.5 = 1,818.2 cycles, and the register
@@ -791,79 +942,132 @@ MAX_AGE above 13,841,202. DELAY_ESTIMATE reads D in 1/256 of a core cycle on bot
 grades, so the same delay reads 100/82.5 times higher on ``lpc100``.
 
 
-Grade code
-==========
+ID code
+=======
 
-ID (address 0x00) holds the block code 0x4C5043 in bits 31:8 and the grade in
-bits 7:0. ``lpc`` keeps 0x4C504301. ``lpc100`` reads 0x4C504302
-from release 1.4, where its layout is the routed database of release 1.3 with one
-ECO (``lpc100_eco1``) that changes only the logic in front of reg_rdata bits 1
-and 0. Release 1.3's ``lpc100`` reads 0x4C504301, the code of
-``lpc``, so software on a chip built from its views would load ``lpc``'s settings
-on the fast grade. Those views are superseded by the ECO's.
+ID (address 0x00) holds the block code 0x4C5043 in bits 31:8 and two fields in
+bits 7:0. Bits 3:0 give the clock grade, which chooses the settings that count
+core cycles (section Filter settings per grade). Bits 7:4 give the derivative,
+which chooses the coefficient layout.
 
-Software identifies the block by bits 31:8 and chooses the grade's settings by
-bits 7:0. A driver that compares the whole word would reject ``lpc100`` from
-release 1.4 on. On a chip that still carries release 1.3's ``lpc100``, the grade
-must come from the chip's clock plan, since the ID cannot tell.
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 24 30
 
-The change is kept as a patch in eco/ that make applies to a copy of the RTL, so
-rtl/ still gives 0x01 until a later release rebuilds the 100 MHz grade from
-synthesis. ID_VALUE is one constant of the package, shared by both grades. Before
-the patch can be merged into rtl/, the ID needs a source per grade: a top
-parameter that each grade's design description sets, and a locked testbench that
-compares ID with a value given for each run. A plain merge would make ``lpc``
-read 0x02 as well, and ``lpc``'s testbench, which takes its expected ID from the
-same package, would still pass; only the ID bench (tb/id) would catch it. The
-merge also ends the ECO: rtl/ would no longer rebuild the release 1.3 database, so
-eco/ and lpc100_eco1 are retired in the same change.
+   * - Level
+     - Grade, bits 3:0
+     - Derivative, bits 7:4
+     - ID
+   * - ``lpc``
+     - 1, 82.5 MHz
+     - 0, 4 taps
+     - 0x4C504301
+   * - ``lpc100_eco1``
+     - 2, 100 MHz
+     - 0, 4 taps
+     - 0x4C504302
+   * - ``lpc5``
+     - 1, 82.5 MHz
+     - 1, 5 taps
+     - 0x4C504311
+
+.. list-table:: Coefficient layout by derivative
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - Derivative
+     - Macros
+     - COEF_DATA word of each phase
+   * - 0
+     - 0 and 1
+     - macro 0 holds taps 0 and 1, macro 1 taps 2 and 3, the even tap in bits
+       15:0 and the odd tap in bits 31:16
+   * - 1
+     - 0, 1 and 2
+     - macros 0 and 1 as for derivative 0, and tap 4 in bits 15:0 of macro 2,
+       whose bits 31:16 are written as 0 and never read
+
+For example, ``lpc5`` reads 0x4C504311. Software loads ``lpc``'s filter settings
+for grade 1 and writes 768 COEF_DATA words, 256 for each macro, with tap 4 of
+phase p in bits 15:0 of word p of macro 2. Grade values other than 1 and 2 and
+derivative values other than 0 and 1 are not used.
+
+Software identifies the block by bits 31:8 and decodes the two fields
+separately. A driver that compares the whole word would reject ``lpc100`` and
+``lpc5``. One that takes every value other than 0x01 for the 100 MHz grade would
+load ``lpc100``'s settings on ``lpc5``, which runs at 82.5 MHz. Its MAX_AGE of
+1,818 cycles would then last 22 us in place of 18.2 us, and samples that should
+be flagged as stale would be used.
+
+``lpc100`` reads 0x4C504302 from release 1.4, where its layout is the routed
+database of release 1.3 with one ECO (``lpc100_eco1``) that changes only the
+logic in front of reg_rdata bits 1 and 0. Release 1.3's ``lpc100`` reads
+0x4C504301, the code of ``lpc``, so software on a chip built from its views would
+load ``lpc``'s settings on the fast grade. Those views are superseded by the
+ECO's. On a chip that still carries release 1.3's ``lpc100``, the grade must come
+from the chip's clock plan, since the ID cannot tell.
+
+From release 1.5 each level's design description sets ID bits 7:0 (specification,
+section Where the code comes from), and no patch is applied to the RTL. The ECO's
+description sets 0x02, and ``lpc100`` itself still builds the release 1.3
+database with 0x01, which the ECO starts from. make signoff compares the final
+DEFs of ``lpc`` and ``lpc100_eco1`` with those of release 1.4 by sha256 and fails
+on any difference, so the chip keeps the released layouts of both.
 
 
 Scan
 ====
 
-Ten mux-D chains hold all 7,568 flops and never mix clocks, with the same
-lengths on both grades. The flow stitches
-them by location after the first global placement. Chain i runs from scan_in[i]
-to scan_out[i].
+Ten mux-D chains hold all flops and never mix clocks, 7,568 on ``lpc`` and
+``lpc100``, with the same lengths on both, and 7,910 on ``lpc5``. The flow
+stitches them by location after the first global placement. Chain i runs from
+scan_in[i] to scan_out[i].
 
 .. list-table:: Chains (stitching log of the final build)
    :header-rows: 1
-   :widths: 20 30 50
+   :widths: 16 24 30 30
 
    * - Chain
      - Clock
-     - Flops
+     - Flops, ``lpc`` and ``lpc100``
+     - Flops, ``lpc5``
    * - 0 to 5
      - clk_core
      - 943 each
+     - 1,000 each
    * - 6
      - clk_pix
+     - 647
      - 647
    * - 7
      - clk_ifm
      - 347
+     - 347
    * - 8
      - clk_reg
      - 642
+     - 642
    * - 9
      - clk_xfer
+     - 274
      - 274
 
 In test, scan_mode = 1 opens every clock gate, the root gate included, takes
 every reset straight from its pin and masks the soft resets, and scan_en = 1
 selects the shift path. The tester runs all five clocks at 20 MHz from one
 source, and the shift constraints take them as aligned at the block's pins. A
-full load of the longest chain takes 943 cycles, or 47.2 us.
+full load of the longest chain takes 943 cycles, or 47.2 us, and 1,000 cycles, or
+50.0 us, on ``lpc5``.
 
 In the shift mode the final layout has +19.97 ns of setup slack at ss and +0.085
-ns of hold slack at ff on ``lpc``, and +19.91 and +0.087 ns on ``lpc100``
-(sign-off, slack). Both grades share the shift constraints. tools/scan_shift.sh
-on each grade's final layout shifted 3,872 random bits through all ten chains of
-the final netlist without a wrong bit (build/lpc/scan_shift and
-build/lpc100/scan_shift). The scan_out pins follow the last flop of each chain
-in the functional mode too, and scan_en and scan_mode must be held at 0 there,
-as the functional constraints assume.
+ns of hold slack at ff on ``lpc``, +19.91 and +0.087 ns on ``lpc100``, and
++19.97 and +0.079 ns on ``lpc5`` (sign-off, slack). Every level has the same
+shift constraints. tools/scan_shift.sh on each level's final layout shifted
+random bits through all ten chains of the final netlist without a wrong bit,
+3,872 on ``lpc`` and ``lpc100`` and 4,100 on ``lpc5`` (build/lpc/scan_shift,
+build/lpc100/scan_shift and build/lpc5/scan_shift). The scan_out pins follow the
+last flop of each chain in the functional mode too, and scan_en and scan_mode
+must be held at 0 there, as the functional constraints assume.
 
 
 Estimates
@@ -877,9 +1081,9 @@ estimates:
   counts its Liberty power plus the specification's 6 mW,
 * setup and hold on the paths into and out of the SRAMs at ss and ff, and the
   minimum-period check at the SRAM clock pins, whose slack is 10.165 ns on
-  ``lpc`` and 8.044 ns on ``lpc100`` at all three corners, because the macros'
-  limit does not follow the corner (sign-off, slack),
+  ``lpc`` and ``lpc5`` and 8.044 ns on ``lpc100`` at all three corners, because
+  the macros' limit does not follow the corner (sign-off, slack),
 * the constraints inside the Liberty views wherever an SRAM path sets them (no
   port arc passes through an SRAM),
 * the clk_core tree figures of make clock-trees, which take in the 16 SRAM clock
-  pins, loaded with the typical pin capacitance at all corners.
+  pins (20 on ``lpc5``), loaded with the typical pin capacitance at all corners.

@@ -7,6 +7,11 @@ behind the behaviour (formats, filter, flagging, resets, crossing rule) are in t
 specification. Every input is driven by sky130_fd_sc_hd__buf_4 and every output
 carries 20 fF.
 
+The three levels (``lpc``, ``lpc100`` and the 5-tap ``lpc5``) have the same ports,
+pin order and register map. At the pins they differ only in the clk_core
+frequency, and in the register map only in the value of ID and in the coefficient
+macros that COEF_INDEX can address.
+
 
 Ports
 =====
@@ -22,7 +27,8 @@ Ports
    * - clk_core
      - in
      -
-     - main clock, 82.5 MHz (``lpc``) or 100 MHz (``lpc100``), never stopped outside the block
+     - main clock, 82.5 MHz (``lpc`` and ``lpc5``) or 100 MHz (``lpc100``), never
+       stopped outside the block
    * - rst_core_n
      - in
      - async
@@ -168,6 +174,11 @@ The xfer pins lie in bit order from west to east on the north and south edges, t
 eight control bits at the west end. The flow writes the order to
 build/lpc/xfer_pin_order.txt.
 
+``lpc5`` keeps every pin on the same side and layer and in the same order, spread
+over the edges of its own outline (die 2,280 x 3,192 um). The integration notes
+(section Placement and pins) give the first and last pin of each group on every
+level, and the flow writes ``lpc5``'s xfer order to build/lpc5/xfer_pin_order.txt.
+
 
 East port
 =========
@@ -223,9 +234,8 @@ Registers
      - ID
      - R
      - reg
-     - 0x4C504301 on ``lpc``, 0x4C504302 on ``lpc100``
-     - bits 31:8 block code 0x4C5043, bits 7:0 speed grade (0x01 for ``lpc`` at
-       82.5 MHz, 0x02 for ``lpc100`` at 100 MHz)
+     - per level, see ID values
+     - bits 31:8 block code 0x4C5043, bits 7:4 derivative, bits 3:0 clock grade
    * - 0x01
      - CONTROL
      - RW
@@ -318,7 +328,8 @@ Registers
      - RW
      - reg
      - 0
-     - bits 7:0 phase, bits 9:8 macro (taps 2m and 2m + 1)
+     - bits 7:0 phase, bits 9:8 macro (taps 2m and 2m + 1), 0 to 1, or 0 to 2 on
+       ``lpc5``
    * - 0x11
      - COEF_DATA
      - W
@@ -352,6 +363,70 @@ Registers
 
 Fields not listed read as 0 and ignore writes. Setting fields outside their stated
 range gives undefined results; the port does not check them.
+
+ID values
+---------
+
+ID is a constant of each level. The clock grade in bits 3:0 tells software which
+filter settings to load, since those count core cycles, and the derivative in
+bits 7:4 tells it how many taps the coefficient table has.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 16 44
+
+   * - Level
+     - Grade (3:0)
+     - Derivative (7:4)
+     - ID
+   * - ``lpc``
+     - 1 (82.5 MHz)
+     - 0 (4 taps, eight macros)
+     - 0x4C504301
+   * - ``lpc100`` after its ECO (``lpc100_eco1``)
+     - 2 (100 MHz)
+     - 0 (4 taps, eight macros)
+     - 0x4C504302
+   * - ``lpc5``
+     - 1 (82.5 MHz)
+     - 1 (5 taps, ten macros)
+     - 0x4C504311
+
+Grade values other than 1 and 2, and derivative values other than 0 and 1, are
+not used. Before release 1.4 every grade read 0x4C504301. Bits 7:0 come from the
+level's design description (specification, section Grade in the ID register).
+
+Coefficient words
+-----------------
+
+Each COEF_DATA word holds two taps of one phase, tap 2m in bits 15:0 and tap
+2m + 1 in bits 31:16, where m is the macro field of COEF_INDEX. A full table is
+256 words per macro.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Macro
+     - Bits 15:0
+     - Bits 31:16
+     - Levels
+   * - 0
+     - tap 0
+     - tap 1
+     - all
+   * - 1
+     - tap 2
+     - tap 3
+     - all
+   * - 2
+     - tap 4
+     - 0 (never read)
+     - ``lpc5`` only
+
+On ``lpc5`` the five taps of a phase take two and a half words, so software writes
+the high half of each macro 2 word as 0. The block never reads that half, so
+another value has no effect.
 
 
 Where accesses meet

@@ -11,8 +11,12 @@ Corrected pixels leave on the east side on clk_core, one per cycle.
 The block is the flat sky130hd level ``lpc``. It has five clocks, eight SRAM macros
 and about 40,000 standard cells. The same RTL is built in two speed grades, ``lpc``
 with clk_core at 82.5 MHz and ``lpc100`` at 100 MHz (section Speed grades), and
-everything below holds for both unless a grade is named. Ports and registers are
-listed in the interface description (doc/interface.rst). This document is the specification: it fixes the
+everything below holds for both unless a grade is named. From release 1.5 it is
+also built as ``lpc5``, a derivative with five taps in each direction, seven line
+banks and three coefficient macros (section The 5-tap derivative). Everything
+below describes the 4-tap block, and that section gives what five taps change.
+The interface description (Ports and registers) lists the ports and registers.
+This document is the specification: it fixes the
 data formats, the algorithms, the crossing and reset rules, and the floorplan and
 clocking. The reference model under model/ implements the same rules bit for bit.
 
@@ -293,7 +297,8 @@ The same table serves both directions.
 
 With TAPS = 3 or 5 the same rules hold with t running over 0 .. TAPS - 1 and the
 first tap offset -(TAPS - 1) / 2 (rounded toward zero), so -1 at 3 and -2 at 5.
-Five taps put tap 4 in a third macro. The planned and built value is 4.
+Five taps put tap 4 in a third macro. ``lpc`` and ``lpc100`` are built with 4 and
+``lpc5`` with 5.
 
 
 Timestamps and the crossing rule
@@ -485,6 +490,9 @@ the pins on clk_pix edge E is written to its bank INTAKE_LATENCY core edges afte
 the first free core edge that follows source edge E + 1, with the core running.
 INTAKE_LATENCY is a constant of the package. A line's last needed input is its last
 input line's last pixel, or the frame end.
+
+The workload run measures 1,044 cycles on both grades, and one more on ``lpc5``
+(section The 5-tap derivative).
 
 
 Register port
@@ -839,7 +847,8 @@ Clocking
 Skew is held to 0.6 ns in every domain. The clk_core pin is on the west edge in the
 channel between the top and middle bank rows, about 1 mm from the root gate at the spine's centre, and the
 farthest sink is about 2.4 mm further, so the insertion of about 3 ns at the slow
-corner leaves little margin and is measured at the first tree run. The clk_pix tree
+corner leaves little margin. On ``lpc`` it came out at 3.083 ns, and ``lpc5``
+needed settings of its own (section The 5-tap derivative). The clk_pix tree
 should stay short because the pixel inputs count from the clk_pix pin. With the
 7.0 ns input delay the hold check at the capture flops needs only a few delay cells
 when the tree is about 1 ns. The built tree measures about 2 ns at the slow corner,
@@ -932,7 +941,8 @@ the main grade at 82.5 MHz (12.121 ns), and ``lpc100`` runs at 100 MHz
 (10.000 ns). Both are built from one RTL (top module ``lpc``, TAPS = 4) and one
 flow, and both have the same outline (die 2,090 x 2,926 um), the same pins, pin
 order and supply pins, and therefore the same LEF footprint. ``lpc100`` drops into
-the slot that the chip plans for ``lpc``.
+the slot that the chip plans for ``lpc``. The 5-tap ``lpc5`` runs at 82.5 MHz with
+``lpc``'s constraints, on an outline of its own.
 
 The functional constraints of ``lpc100`` are made from those of ``lpc`` with the
 clk_core period as the only change, and everything that derives from the period
@@ -993,24 +1003,115 @@ Grade in the ID register
 ========================
 
 Software must know the grade, because the filter settings that count core cycles
-(MAX_AGE, GAIN_V, GAIN_D and GAIN_PITCH) take other values on ``lpc100``. From
-release 1.4, ID bits 31:8 hold the block code 0x4C5043 and bits 7:0 the grade:
-0x01 for ``lpc`` (82.5 MHz) and 0x02 for ``lpc100`` (100 MHz). ``lpc`` already
-reads 0x4C504301 and does not change.
+(MAX_AGE, GAIN_V, GAIN_D and GAIN_PITCH) take other values on ``lpc100``. It must
+also know the number of taps, because that sets the coefficient layout. ID bits
+31:8 hold the block code 0x4C5043, and bits 7:0 hold two fields:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 60
+
+   * - Bits
+     - Field
+     - Values
+   * - 3:0
+     - clock grade
+     - 1 for clk_core at 82.5 MHz, 2 for 100 MHz
+   * - 7:4
+     - derivative
+     - 0 for the 4-tap block with eight macros, 1 for 5 taps with ten macros
+
+.. list-table:: ID of each level
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Level
+     - Grade
+     - Derivative
+     - ID
+   * - ``lpc``
+     - 1
+     - 0
+     - 0x4C504301
+   * - ``lpc100`` after its ECO
+     - 2
+     - 0
+     - 0x4C504302
+   * - ``lpc5``
+     - 1
+     - 1
+     - 0x4C504311
+
+Release 1.4 gave bits 7:0 to the grade alone, and the released parts keep their
+values under the two fields. We did not give ``lpc5`` the next code, 0x03.
+Software written to the release 1.4 table that treats any value other than 0x01
+as the 100 MHz grade would then load the 100 MHz settings on a part that runs at
+82.5 MHz. For example, the MAX_AGE that gives 18.2 us on ``lpc`` (1,500 cycles)
+is 1,818 cycles on ``lpc100``, which lasts 22 us at 82.5 MHz, so samples that
+should be flagged as stale would be used.
+
+Where the code comes from
+-------------------------
+
+TAPS and the code are set per level, each in one place. Every level's design
+description gives two RTL defines under "defines", LPC_TAPS (taps per direction)
+and LPC_ID_CODE (ID bits 7:0), and the package builds TAPS and ID_VALUE from them.
+The package has no default for either, so a script that leaves out the
+description's defines fails to compile instead of building some default level.
+Every script that reads the design (synthesis, the equivalence proofs, the
+four-state reset runs, the unit and grade benches and the ID bench) takes the
+level's description and passes its defines on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 36 16 28
+
+   * - Level
+     - Design description
+     - LPC_TAPS
+     - LPC_ID_CODE
+   * - ``lpc``
+     - design.json
+     - 4
+     - 8'h01
+   * - ``lpc100``
+     - design_lpc100.json
+     - 4
+     - 8'h01 (the release 1.3 database)
+   * - ``lpc100_eco1``
+     - design_lpc100_eco1.json
+     - 4
+     - 8'h02
+   * - ``lpc5``
+     - design_lpc5.json
+     - 5
+     - 8'h11
+
+``lpc100`` keeps code 0x01 because make rebuilds its release 1.3 database, which
+the ECO below starts from. The ID bench keeps its expected value apart from these
+defines, as a bench define (LPC_GRADE_ID) typed from the table above.
+
+The ECO on ``lpc100``
+---------------------
 
 ``lpc100`` of release 1.3 is signed off, so its change is an ECO on the release
 1.3 routed database, not a new build. The RTL, constraints and flow of release 1.3
 stay as they are, and make still rebuilds that database. The ECO stage checks the
 sha256 of the start DEF against the value committed in eco/ (built once from a
-clean clone of release 1.3) and stops on any other start. The RTL change is a
-patch in eco/ that sets ID_VALUE of the package to 0x4C504302. make applies it to
-a copy of the RTL, and a design description of its own (design_lpc100_eco1.json)
-lists that copy. Synthesis, the equivalence proofs, the four-state reset runs and
-the grade bench of the ECO all read that description.
+clean clone of release 1.3) and stops on any other start. In release 1.4 the RTL
+change was a patch in eco/ that set ID_VALUE of the package to 0x4C504302, which
+make applied to a copy of the RTL. The patch edits the very line that now takes
+the define, so it no longer applies. From release 1.5 the ECO's own design
+description (design_lpc100_eco1.json) lists the RTL as it stands and sets
+LPC_ID_CODE to 8'h02. Synthesis, the equivalence proofs, the four-state reset runs
+and the grade bench of the ECO all read that description. make signoff compares
+the ECO's final DEF, and ``lpc``'s, by sha256 with those of release 1.4, which
+shows that the defines still build the released layouts.
 
 The ECO works as follows:
 
-#. The patched copy is synthesized with ``lpc100``'s constraints and settings.
+#. The RTL with code 0x02 is synthesized with ``lpc100``'s constraints and
+   settings.
 #. Only the D inputs of u_reg_port.reg_rdata bits 1 and 0 change. Their fan-in
    cones are taken from the new netlist and cut wherever a net of the start
    database already computes the same function of register outputs, ports and
@@ -1047,25 +1148,190 @@ cells and the two buffers ahead of the D pins, whose input nets get a new driver
 all by name. cells_moved must be 0, cells added, removed and resized must come to
 at most 100 together, and at most 200 nets may be rerouted.
 
-The locked top-level testbench takes the expected ID from the package, so on the
-ECO it checks that the layout reads what the patched package says, not that the
-package is right. A separate small testbench reads ID after each reset and
-compares it with the value of this section for the grade, which each grade's
-design description passes to it. It runs on ``lpc``, on the patched RTL and on the
-routed netlist of the ECO. The routed ECO netlist is proved equal to the patched
-RTL, and a proof against the unpatched RTL must fail at reg_rdata bits 1 and 0
-alone.
+Checking the ID
+---------------
 
-ID_VALUE is one constant for both grades. A plain merge of the patch into rtl/
-would make ``lpc`` read 0x02, which only the ID bench would catch, because the
-locked testbench takes its value from the same package. The merge is therefore
-one change, made when a later release rebuilds ``lpc100`` from synthesis: the ID
-gets a source per grade (a top parameter set by each design description), the
-locked testbench compares against a per-run value, and the ECO is retired.
+The top-level testbench takes the expected ID from the package, so it checks
+that the layout reads what the level's define says, not that the define is right.
+A separate small testbench reads ID after each reset and compares it with the
+value of this section for the level, which each design description passes to it.
+It runs on ``lpc``, on the ECO (its RTL and its routed netlist) and on ``lpc5``.
+The routed ECO netlist is proved equal to the RTL with code 0x02, and a proof
+against code 0x01 must fail at reg_rdata bits 1 and 0 alone.
 
-Software identifies the block by ID bits 31:8 and the grade by bits 7:0. The
-grade code holds from release 1.4 on; a release 1.3 ``lpc100`` reads 0x01 like
-``lpc`` and must be known from the chip's clock plan.
+Up to release 1.4 ID_VALUE was one constant for both grades, so a plain merge of
+the patch into rtl/ would have made ``lpc`` read 0x02, caught only by the ID
+bench. The define removes that hazard, since each level takes its code from its
+own description. Should a later release rebuild ``lpc100`` from synthesis, its
+description takes 8'h02 and the ECO is retired.
+
+Software identifies the block by ID bits 31:8, the clock grade by bits 3:0 and
+the derivative by bits 7:4. The grade code holds from release 1.4 on; a release
+1.3 ``lpc100`` reads 0x01 like ``lpc`` and must be known from the chip's clock
+plan.
+
+
+The 5-tap derivative
+====================
+
+``lpc5`` is the largest configuration that the requirements accept, five taps in
+each direction, for optics whose kernel needs a fifth tap. It is built from the
+same RTL with TAPS = 5, so it has seven line banks
+(sky130_sram_2kbyte_1rw1r_32x512_8) and three coefficient macros
+(sky130_sram_1kbyte_1rw1r_32x256_8), ten macros in all. Its ID is 0x4C504311.
+The top module, clocks, modes, port names and pin order are those of ``lpc``,
+with clk_core at 82.5 MHz, and so are the interface budgets, the resets, stop and
+restart, the line time limit and the filter update. Everything in the sections
+above holds with the changes below.
+
+Lines and banks
+---------------
+
+The first tap offset is TAP_FIRST = -2. Output line k uses input lines k - 2 to
+k + 2, each clamped to the frame as before, and the filter result of input line k,
+so it can start once input line k + 2 is settled. The read scheduler fetches the
+same word address from five of the seven banks, and the bank-to-tap select is
+7-to-5.
+
+The writer counts seven banks. A bank is still free when no unfinished output
+line can need its line, but input line m is now last read by output line m + 2
+(m - TAP_FIRST) in place of m + 1. For example, input line 7 is read by output
+lines 5 to 9, so its bank is released only after output line 9, one line later
+than at 4 taps. When all seven banks are held, the next input line is dropped,
+and the output lines that need it are flagged by the usual rule, which now looks
+at five input lines. Each bank keeps its own line's filter result, so the
+predictor has the results of the five input lines around an output line at hand.
+
+Filters and coefficients
+------------------------
+
+Each vertical lane has five MACs and the horizontal MAC has five, 15 multipliers
+in place of 12, and each sum gains one adder level. The sums stay exact in 35
+bits, which hold five products as well as four. Five taps usually sum to 16384.
+
+Five 16-bit coefficients per phase take two and a half macro words. Taps 0 to 3
+sit in macros 0 and 1 as before, and tap 4 in bits 15:0 of macro 2. Bits 31:16 of
+macro 2 are loaded as zero and never read. The macro field of COEF_INDEX goes up
+to 2. Loading is otherwise unchanged, and a load is still accepted only while the
+resampler is disabled.
+
+Line time
+---------
+
+The column buffer's prefill grows by one column and the pipeline by about one
+stage. The workload run measures 1,045 cycles for a 1,024-pixel line on
+``lpc5``, one more than the 1,044 of ``lpc`` and well inside the 1,100 cycles of
+the limit (run record "lpc5: sign-off of the layout").
+
+Size and floorplan
+------------------
+
+The first synthesis of ``lpc`` put the 4-tap resampler at 12,245 cells. Scaling it
+by 15/12, and the bank ring, line select, writer status and coefficient table by
+their bank and macro counts, adds about 4,400 cells, so ``lpc5`` is estimated at
+43,000 cells after synthesis at 82.5 MHz (38,346 for ``lpc``) and about 0.63 mm2
+of standard cells without taps or fill. The sign-off limits set cells to 86,000,
+twice the estimate, and the sign-off's size check allows 1.5 times that setting,
+so it would pass up to 129,000. The setting is therefore no cap on the size. The
+synthesis record gives the count against the 43,000 estimate, and the die-area
+ceiling below bounds the area.
+
+.. list-table:: Macro area of ``lpc5``
+   :header-rows: 1
+   :widths: 46 12 22 20
+
+   * - Macro
+     - Count
+     - Size (um)
+     - Area (mm2)
+   * - sky130_sram_2kbyte_1rw1r_32x512_8
+     - 7
+     - 683.10 x 416.54
+     - 1.992
+   * - sky130_sram_1kbyte_1rw1r_32x256_8
+     - 3
+     - 479.78 x 397.50
+     - 0.572
+   * - total
+     -
+     -
+     - 2.564
+
+The outline keeps the rule of section Floorplan: 1.4 times taller than wide, 45%
+utilization with the macros counted, the width in 10 um steps and ``lpc``'s core
+margins. With the estimate, that is a die of about 7.40 mm2, near 2,300 x 3,220 um.
+The sign-off limits cap the die at 7,670,000 um2. The largest die under that cap
+by the same rule, 2,340 x 3,276 um, holds about 0.756 mm2 of cells, 20% over the
+estimate. A larger netlist goes on the pending list rather than into a lower
+utilization.
+
+The first synthesis gave 42,595 cells (0.425 mm2), and the scan flops add
+0.050 mm2. Grown by 30% as on ``lpc``, the cells take 0.602 mm2, so the core
+needs (2.564 x 0.984 + 0.602) / (0.45 - 0.016) = 7.20 mm2. At 1.4 with ``lpc``'s
+margins the smallest width in 10 um steps that holds it is 2,280 um, which gives
+the outline below, 5% under the cap. The first placement on it stood at 45.0%,
+and the routed block uses 45.2% of the core with the macros counted (run record
+"lpc5: first synthesis and layout", section Outline).
+
+.. list-table:: Outline of ``lpc5``
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Item
+     - Corners (um)
+     - Size
+   * - die
+     - (0, 0) to (2280.0, 3192.0)
+     - 7.278 mm2
+   * - core
+     - (5.06, 5.44) to (2274.70, 3185.12)
+     - 2269.64 x 3179.68 um, 7.217 mm2
+
+The floorplan is laid out again from the data flow. The spine (predictor, read
+scheduler, line select, vertical lanes, column buffer, horizontal MAC) stays in
+the middle with every bank's read port facing it, and seven 32-bit read buses
+(224 bits, against 192) converge on it. It is 673.0 um wide (483.0 um on
+``lpc``), and the north band is 569.2 um deep. The banks stand in four rows with
+their bottoms at 191.46, 688.26, 1185.06 and 1681.86 um. The left column (R0)
+holds banks 0, 2, 4 and 6 in all four rows, and the right column (MY) holds banks
+1, 3 and 5 in the top three, which leaves the lower right corner to logic.
+
+The three coefficient macros (MX) stand in one row above the banks. Macro 1 is
+straight over the spine's middle, and macros 0 and 2 stand 100 um to either side,
+each gap under a placement blockage as on ``lpc``. Port 1 of macro 2 lies 505 um
+from the centre of the horizontal MAC, between macro 1 (373 um) and macro 0
+(952 um). The pass-through keeps its own channel on the east edge, and its stages
+are fenced at y = 2,097 to 2,154 um and 1,036 to 1,096 um, a third and two thirds
+of the way down the 3,180 um core, so each segment is about 1.06 mm.
+
+Every pin keeps its side, layer and order, and only the positions follow the new
+edges and floorplan. clk_core and rst_core_n stay on the west edge in the bank
+channel below the top row, now at y = 1,640 um. The integration notes (section
+Placement and pins) give the positions of every pin group on each level.
+
+Clock tree
+----------
+
+clk_core reaches 20 SRAM clock pins and 6,000 flops over a die 9% larger each
+way. We expected its latest sink to move out by 0.15 to 0.25 ns from ``lpc``'s
+3.083 ns, but the first tree put it at 4.212 ns at ss, 1.13 ns later and 0.71 ns
+over the 3.5 ns target. The placer had left the root gate beside the core-stop
+logic in the north band, so the tree below it ran 2.9 ns down to the spine and
+the banks, and the builder's default slew aim left the stage slews near 0.3 ns.
+Three settings, which only ``lpc5`` uses, bring the latest sink to 3.382 ns with
+0.349 ns of skew (run record "lpc5: first synthesis and layout", section Clock
+trees):
+
+* The root gate is placed at the centre of its sinks.
+* The tree builder aims at a slew of 0.15 ns.
+* A tree cell that drives a clock net over 400 um long takes size 16, because the
+  builder underestimates the delay of such a wire by about 0.25 ns.
+
+Every SRAM clock pin has a leaf buffer of its own, sized for a flop by the
+builder. On ``lpc5`` that driver is a clkbuf_16, so that the SRAM clock pins are
+held to the same 150 ps at tt as the register clock pins. The worst of them reads
+65 ps at tt and 108 ps at ss, and the project's clock-tree report fails make
+signoff when one is over 150 ps at tt.
 
 
 Power
@@ -1084,3 +1350,13 @@ On ``lpc100`` every clk_core register and macro port switches 21% more often, so
 the Liberty power of a bank rises to about 5.6 mW and that of a coefficient macro
 to about 3.9 mW. Its workload power is measured from the testbench at 10.000 ns,
 not scaled from ``lpc``.
+
+On ``lpc5`` ten macros count at least 6 mW each, so the macros carry about
+100 mW of an estimated 155 mW in all, and the grid is checked against the 3% drop
+per rail at the new size. The workload takes 145.45 mW at tt, of which 101.6 mW
+are the macros and 43.9 mW the standard cells, or about 81 mA on each rail. With
+every supply pin fed at both die edges, 42.6 mA enters vccd1 at the west edge and
+38.2 mA at the east edge, and 45.2 and 35.7 mA leave vssd1. The static drop is
+1.143% on vccd1 and 0.950% on vssd1, both worst at coefficient macro 1 (run
+record "lpc5: sign-off of the layout"). These figures rest on the macros'
+typical-only Liberty and are estimates.

@@ -202,17 +202,13 @@ ten reads, while the locked testbench passed its registers run on the same RTL:
    signoff run ... --only bench (test=registers, seed 13, 9.95 ns, third-value package)
    PASS  bench        8 of 8 items passed, 78 s
 
-The routed ECO netlist against the unpatched RTL (tools/equivalence.sh with
-design_lpc100.json) failed at the two points that the patch changes and nowhere
-else, on an ID read (reg_addr 0x00, reg_req 1, reg_write 0):
-
-.. code-block:: text
-
-   Found difference for PO: reg_rdata[1] (index 0)
-   points that differ, with registers paired by name or behaviour (2): _3314_[0]:data, _3314_[1]:data
-   _3314_[0]:data = u_reg_port.reg_rdata[0]$_DFF_PP0_:data, reference 1, layout 0
-   _3314_[1]:data = u_reg_port.reg_rdata[1]$_DFF_PP0_:data, reference 0, layout 1
-   equivalence: FAIL (eqcheck exit 1)
+The proof of the routed ECO netlist against the unpatched RTL
+(tools/equivalence.sh with design_lpc100.json) failed at exactly two points, the
+data inputs of u_reg_port.reg_rdata bits 0 and 1, which are what the patch
+changes, and nowhere else. Its counterexample is an ID read (reg_addr 0x00,
+reg_req 1, reg_write 0), in which the unpatched RTL gives bits 1:0 = 0,1 and the
+layout 1,0, and the first output that differs is reg_rdata[1]. The proof's own
+report is kept with the tools' notes (Tools, section Log excerpts).
 
 Sign-off
 ========
