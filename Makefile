@@ -334,7 +334,7 @@ function:
 
 # The placed netlist against the RTL
 equivalence: $(RESULTS)/3_place.odb $(NETLIST)
-	tools/equivalence.sh $(RESULTS)/3_place.odb $(BUILD)/synth
+	tools/equivalence.sh $(RESULTS)/3_place.odb $(BUILD)/synth $(BUILD)/equivalence $(DESIGN)
 
 # Landing checks, called by .ci/run: the flow of every level through placement,
 # and the bench and the ID bench on each ECO's RTL. The levels run side by side,
