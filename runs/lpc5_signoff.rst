@@ -103,5 +103,20 @@ equivalence, scan shift through all ten chains, each reset alone in four-state
 simulation (0 of 732 signals of other domains went unknown), and the ID bench on
 the RTL and on the routed netlist (0x4C504311 after all ten resets).
 
-Not run here: the release bars, which runs/release_1_5.rst records from a fresh
-clone.
+Release bars
+============
+
+``signoff run signoff/lpc5.toml --release`` on the same layout in the working
+tree (commit fb0e6b8, whose build inputs are those of f3f4d51) gave:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 548 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS lpc5: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The release draw counted the top-level testbench alone and caught 29 of 30
+mutants over all modules and 15 of 20 in control logic, with the survivors of
+the normal run (16, 99, 100, 101, 106 and 108). A first attempt at this run was
+killed for memory while a fresh-clone sign-off and a landing test ran beside it,
+and was run again. runs/release_1_5.rst records the fresh-clone runs.
