@@ -107,7 +107,7 @@ Release bars
 ============
 
 ``signoff run signoff/lpc5.toml --release`` on the same layout in the working
-tree (commit fb0e6b8, whose build inputs are those of f3f4d51) gave:
+tree (commit f68ad12, whose build inputs and layout are those of f3f4d51) gave:
 
 .. code-block:: text
 
