@@ -109,7 +109,8 @@ and for seven and three:
 
 scripts/read_buses.tcl measures the read buses on the routed layout, from the
 port 1 pins through the read register and repair buffers to the farthest logic
-cell.
+cell. Before detailed routing only the congestion map below was judged; the
+lengths were taken afterwards, from the wires that the router laid.
 
 .. list-table:: Read buses, routed length (um)
    :header-rows: 1
