@@ -310,12 +310,14 @@ endif
 # costs the CI seconds beyond global placement.
 # An ECO keeps its base grade's floorplan and placement, which its frozen check
 # holds, so the floorplan check reads the base's placed design.
-PLACED_BASE := $(if $(filter $(GRADE),$(ECOS)),build/$($(GRADE)_BASE)/orfs/results/sky130hd/lpc/base,$(RESULTS))
+PLACED_LEVEL := $(if $(filter $(GRADE),$(ECOS)),$($(GRADE)_BASE),$(GRADE))
+PLACED_BASE := build/$(PLACED_LEVEL)/orfs/results/sky130hd/lpc/base
 PLACED_DB := $(if $(filter $(GRADE),$(ECOS)),$(FINAL)/lpc.gds,$(RESULTS)/3_place.odb)
 PLACED_DEF := $(PLACED_BASE)/3_place.def
 
 check-floorplan: $(PLACED_DB)
-	LPC_DEF=$(PLACED_DEF) LPC_CONFIG=flow/config.mk $(PNR) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/check_floorplan.log
+	LPC_DEF=$(PLACED_DEF) LPC_CONFIG=flow/config.mk GRADE=$(PLACED_LEVEL) $(PNR) scripts/check_floorplan.tcl 2>&1 \
+		| tee $(BUILD)/check_floorplan.log
 
 check-constraints: $(RESULTS)/3_place.odb
 	for sdc in $(FUNC_SDC) $(SHIFT_SDC); do \
