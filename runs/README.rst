@@ -300,6 +300,30 @@ reports and the changes that followed.
      -
      -
      -
+   * - release_1_5.rst, ``lpc`` and ``lpc100`` (fresh clone of f3f4d51)
+     - SIGNOFF PASS; ``lpc`` also at the release bars
+     - +2.064, +1.074
+     - 0
+     - +0.085, +0.087
+     -
+     - 0
+     - 0.570, 0.577
+   * - release_1_5.rst, ``lpc100_eco1`` (fresh clone, f3f4d51 and 7361fe6)
+     - floorplan check fault at f3f4d51; SIGNOFF PASS at 7361fe6 and at the release bars
+     - +1.074
+     - 0
+     - +0.087
+     -
+     - 0
+     - 0.577
+   * - release_1_5.rst, ``lpc5`` (fresh clone of f3f4d51)
+     - SIGNOFF PASS, and at the release bars
+     - +1.409
+     - 0
+     - +0.079
+     -
+     - 0
+     - 0.626
 
 The first sign-off ran on the layout of an earlier flow state, before the final
 hold and tree settings of layout_first.rst. signoff_second.rst is the run on the
