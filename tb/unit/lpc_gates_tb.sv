@@ -121,16 +121,21 @@ module lpc_gates_tb;
   );
 
   // The SRAM models print every access unless VERBOSE is 0. Verilator takes no
-  // defparam into a generate scope, so its runs keep the messages.
+  // defparam into a generate scope, so its runs keep the messages. A defparam in
+  // a generate loop here may not reach into dut, so the last two banks and the
+  // last macro are named from BANKS and COEF_RAMS. At 3 or 4 taps these repeat
+  // lines above, which changes nothing.
 `ifndef VERILATOR
   defparam dut.u_read_path.u_bank_ring.g_bank[0].u_bank.u_sram.VERBOSE = 0;
   defparam dut.u_read_path.u_bank_ring.g_bank[1].u_bank.u_sram.VERBOSE = 0;
   defparam dut.u_read_path.u_bank_ring.g_bank[2].u_bank.u_sram.VERBOSE = 0;
   defparam dut.u_read_path.u_bank_ring.g_bank[3].u_bank.u_sram.VERBOSE = 0;
   defparam dut.u_read_path.u_bank_ring.g_bank[4].u_bank.u_sram.VERBOSE = 0;
-  defparam dut.u_read_path.u_bank_ring.g_bank[5].u_bank.u_sram.VERBOSE = 0;
+  defparam dut.u_read_path.u_bank_ring.g_bank[BANKS - 2].u_bank.u_sram.VERBOSE = 0;
+  defparam dut.u_read_path.u_bank_ring.g_bank[BANKS - 1].u_bank.u_sram.VERBOSE = 0;
   defparam dut.u_read_path.u_coef_table.g_ram[0].u_ram.u_sram.VERBOSE = 0;
   defparam dut.u_read_path.u_coef_table.g_ram[1].u_ram.u_sram.VERBOSE = 0;
+  defparam dut.u_read_path.u_coef_table.g_ram[COEF_RAMS - 1].u_ram.u_sram.VERBOSE = 0;
 `endif
 
   // results
