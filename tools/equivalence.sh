@@ -67,6 +67,7 @@ constants: {scan_en: 0, scan_mode: 0}
 hints: ['in/stages']
 threads: 8
 budget_wall_s: 1800
+max_reported_differences: 1000
 report_json: report.json
 log_file: eqcheck.log
 YAML
