@@ -5,12 +5,12 @@ Design review
 The plan was reviewed twice against the requirements, each time by readers who had
 no part in it and worked concrete cases through it. The plans of the release 1.1
 supply change, the release 1.2 recovery, the release 1.3 speed grade, the
-release 1.4 grade code in the ID register and the release 1.5 derivative
-``lpc5`` were each reviewed once more before the work began. These tables keep every fault that the
-reviews showed, with its failing case, the fix, and the bench run or check that
-covers it. Bench runs are named by their plusargs
-(test=NAME). "Four-state reset script" is the four-state simulation of each reset alone
-(tools/fourstate_resets.sh).
+release 1.4 grade code in the ID register, the release 1.5 derivative ``lpc5``
+and the release 1.6 spare cells and metal-only ECO on ``lpc5`` were each reviewed
+once more before the work began. These tables keep every fault that the reviews
+showed, with its failing case, the fix, and the bench run or check that covers
+it. Bench runs are named by their plusargs (test=NAME). "Four-state reset script"
+is the four-state simulation of each reset alone (tools/fourstate_resets.sh).
 
 First review
 ============
@@ -597,3 +597,96 @@ on them. Rows 47 to 51 keep its two serious and three minor findings.
        keep their values.
      - the ID bench on every level (``lpc``, the ECO and ``lpc5``), and the
        registers run of the top-level testbench
+
+
+Release 1.6: spare cells and a metal-only fix on ``lpc5``
+=========================================================
+
+The plan of release 1.6 places islands of spare cells in ``lpc5``, lays it out
+again as the base of later changes, and makes the ECO ``lpc5_eco1`` on it in metal
+alone: a COEF_DATA write to a coefficient macro that the level does not have ends
+with reg_error. It was read once against the requirements, with the ECO scripts
+and records of release 1.4, the RTL of the register port and the Liberty tables
+as evidence. The reading also took the new refusal term through macro fields 0 to
+3, RUN = 1, STOP, soft reset and a reg reset, and found nothing but the intended
+change. Rows 52 to 56 keep its three serious and two minor findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 9 33 30 24
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - 52
+     - serious
+     - The ECO route of release 1.4 rips up the touched nets and lets the router
+       rework the whole block. On ``lpc100_eco1`` it rebuilt 110 nets and moved 45
+       neighbours, among them two clk_core leaf nets and four reset nets. Neither
+       a wire type nor dont_touch keeps the router off a neighbour or a clock
+       trunk, and the frozen clock_tree item compares cells, places and sinks but
+       no wires. The 40-net goal and the ban on rerouted clock and reset nets would
+       both fail, and the sign-off would pass a moved clock wire.
+     - Only the new nets are routed, in a session of their own that reads the
+       DEF with every other net held as special wiring. Their wiring is spliced
+       into the patched DEF, and the ECO stage stops if any other net's wiring
+       differs from the base.
+     - the ECO stage's wiring comparison (eco/compare_wires.py), seen to stop on
+       a changed net (runs/lpc5_eco1.rst), the sign-off's nets_rerouted figure of
+       ``lpc5_eco1``, and the list of rerouted nets by class in
+       runs/lpc5_eco1.rst
+   * - 53
+     - serious
+     - Islands 300 um apart let a fix stretch a net by 300 um, about 50 fF of
+       wire. At ss a size-1 driver reaches the 0.5 ns slew limit near 36 fF
+       (dfrtp_1), 31 fF (nand2_1) or 14 fF (a21oi_1), so the stretched net ends
+       near 0.9 ns. On ``lpc100_eco1`` a 220 um net from a small cell gave
+       1.333 ns, and start nets stretched by 80 to 140 um missed by up to
+       0.073 ns until new buffers mended them, which a change in metal cannot
+       add.
+     - The pitch is derived from a size-1 driver's reach at ss (about 100 to
+       150 um) and recorded. Islands hold 6 to 8 cells, one of them a size-4
+       buffer, about 2,000 cells and 2% of the cell area in all. The fix is tried
+       on the base and its new nets checked for slew at ss before the base is
+       final, and a miss changes the islands, not the fix.
+     - the sign-off's electrical check of ``lpc5_eco1``, and the trial of the fix
+       on the base (runs/lpc5_spares.rst)
+   * - 54
+     - serious
+     - The ECO stage of release 1.4 looks for changed registers with 8,192 random
+       patterns. The refusal changes a next state only when about 21 inputs hold
+       given values together (a write request to 0x11 with both macro bits set,
+       and STOP, STOPPED, the soft and core resets, RUN and the core's run state
+       at 0), about once in 2 million patterns. The stage would see it in about
+       one run in 250 and patch nothing in the rest.
+     - The changed registers are found by a proof on each register's data input
+       between the base netlist and that of the patched RTL. The stage is given
+       the expected list and stops when the proof finds any other register.
+     - the ECO stage's comparison of the registers that the proof finds with
+       eco/lpc5_eco1_registers.txt, and the proof of the ECO's routed netlist
+       against the patched RTL
+   * - 55
+     - minor
+     - The plan expected the proof against the unpatched RTL to fail at
+       COEF_INDEX too. COEF_INDEX steps when a load completes, and its next state
+       does not read the refusal term, so it differs only a cycle later and a
+       proof that pairs registers sees no difference there. The proof fails at
+       about 50 other points.
+     - The expected points are reg_ack, reg_error, access_state, access_toggle
+       and the held access_write, access_select, access_index and access_data,
+       50 in all. The directed bench checks COEF_INDEX after every write.
+     - the failing proof of ``lpc5_eco1``'s routed netlist against the unpatched
+       RTL, which make signoff runs and holds to that list (runs/lpc5_eco1.rst),
+       and the refusal bench (tb/eco)
+   * - 56
+     - minor
+     - The flow keeps a tie cell apart from its neighbours only while it
+       legalizes. Island cells that their own script places and fixes skip that
+       step, and a tie beside an o21ai_0 breaks the kit's npc.2 rule in the base's
+       DRC.
+     - Every island keeps one free site on each side of its tie cell, and the
+       floorplan check tests each tie for it.
+     - the sign-off's DRC of ``lpc5``, and the floorplan check's tie gap, seen to
+       fail on an island without the gap (runs/lpc5_spares.rst)
