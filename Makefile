@@ -54,7 +54,8 @@ PLACE_SCRIPTS := flow/config.mk flow/scan_cells.tcl flow/scan_stitch.tcl flow/pl
 .PHONY: all constraints check-constraints-made synth unit-cells floorplan gplace place ci-flow check-floorplan check-constraints early timing clean FORCE \
 	function equivalence test signoff release cts grt route final views views-check clock-trees routed-timing handoff \
 	power-sources check-power-sources check-supply-pins check-hold-exceptions power-breakdown \
-	grade-test grade-signoff grade-release check-footprint grade-bench id-bench eco-test check-released unit-benches
+	grade-test grade-signoff grade-release check-footprint grade-bench id-bench eco-test check-released unit-benches \
+	refusal-bench
 all: place handoff
 
 # A target followed by a grade's name runs for that grade alone: make place-lpc100,
@@ -270,6 +271,13 @@ START_DEF ?= build/$(ECO_BASE)/final/lpc.def
 ECO_WORK := $(BUILD)/eco
 ECO_LEFS := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF_COPIES)
 
+# Patched copies of the RTL files that the ECO's patch touches
+ifneq ($($(GRADE)_PATCH),)
+build/$(GRADE)/rtl/%: rtl/% $($(GRADE)_PATCH)
+	@mkdir -p $(@D)
+	patch --silent --forward --no-backup-if-mismatch --fuzz=0 -o "$$(realpath -m $@)" $< $($(GRADE)_PATCH)
+endif
+
 $(STAMPS)/start.sha: FORCE
 	$(MAKE) --no-print-directory GRADE=$(ECO_BASE) RUN_GRADES=$(ECO_BASE) final
 	@mkdir -p $(@D)
@@ -278,6 +286,8 @@ $(STAMPS)/start.sha: FORCE
 		echo "ECO: $(START_DEF) has sha256 $$(cat $@.new), not the released $$(cat $($(GRADE)_START_SHA256)); stopping"; \
 		rm -f $@.new; exit 1; fi
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+ifeq ($($(GRADE)_METAL),)
 
 $(STAMPS)/eco.sha: $(STAMPS)/start.sha $(NETLIST) eco/cone_patch.py eco/route.tcl eco/start_netlist.tcl \
 		flow/global_route.tcl flow/tie_padding.tcl $(SRAM_LEF_COPIES) $(FUNC_SDC) tools/tools.mk $(STAMPS)/tools.txt FORCE
@@ -300,6 +310,43 @@ $(FINAL)/lpc.gds: $(STAMPS)/eco.sha $(STREAM_TECH)
 	cp $(ECO_WORK)/lpc.def $(ECO_WORK)/lpc.odb $(ECO_WORK)/lpc.v $(FINAL)/
 	cp build/$(ECO_BASE)/xfer_pin_order.txt $(BUILD)/xfer_pin_order.txt
 	$(PYTHON_EXE) flow/stream_finish.py $(RESULTS)/6_final.gds $@
+
+else
+
+# A metal-only ECO. The registers whose next state changes are found by proof
+# and must be the expected ones. The edits connect spare cells, the touched nets
+# are routed in a session of their own in which every other net is held, their
+# wiring is spliced into the base, and every other net's wiring, every cell and
+# the fill are compared with the base.
+METAL_ECO_SCRIPTS := eco/$(GRADE)_edits.tcl eco/$(GRADE)_registers.txt eco/metal_route.tcl eco/splice_wires.py \
+	eco/compare_wires.py tools/changed_registers.sh tools/equivalence.sh
+
+$(STAMPS)/eco.sha: $(STAMPS)/start.sha $(NETLIST) $(METAL_ECO_SCRIPTS) $($(ECO_BASE)_DESIGN) $(SRAM_LEF_COPIES) \
+		tools/tools.mk $(STAMPS)/tools.txt FORCE
+	$(stamp)
+
+$(FINAL)/lpc.gds: $(STAMPS)/eco.sha $(STREAM_TECH)
+	rm -rf $(ECO_WORK) $(FINAL) $(RESULTS) $(LOGS)
+	mkdir -p $(ECO_WORK) $(RESULTS) $(LOGS) $(FINAL)
+	tools/changed_registers.sh build/$(ECO_BASE)/final/lpc.odb build/$(ECO_BASE)/synth $(ECO_WORK)/registers \
+		$(DESIGN) eco/$(GRADE)_registers.txt 2>&1 | tee $(ECO_WORK)/registers.log | grep '^changed registers'
+	LPC_STEP=patch LPC_LEFS="$(ECO_LEFS)" LPC_START_DEF=$(START_DEF) LPC_EDITS=eco/$(GRADE)_edits.tcl \
+		LPC_OUT=$(ECO_WORK) $(PNR) eco/metal_route.tcl 2>&1 | tee $(ECO_WORK)/patch.log | grep '^ECO'
+	LPC_STEP=route LPC_LEFS="$(ECO_LEFS)" LPC_OUT=$(ECO_WORK) LPC_ROUTE_OPTIONS="$(ECO_ROUTE_OPTIONS)" \
+		$(PNR) eco/metal_route.tcl 2>&1 | tee $(ECO_WORK)/route.log | grep '^ECO'
+	$(PYTHON) eco/splice_wires.py --patched $(ECO_WORK)/patched.def --routed $(ECO_WORK)/scratch.def \
+		--nets $(ECO_WORK)/routed_nets.txt --lef $(TECH_LEF) --out $(ECO_WORK)/lpc.def
+	$(PYTHON) eco/compare_wires.py --base $(START_DEF) --final $(ECO_WORK)/lpc.def --nets $(ECO_WORK)/routed_nets.txt \
+		2>&1 | tee $(ECO_WORK)/compare.log
+	LPC_STEP=check LPC_LEFS="$(ECO_LEFS)" LPC_OUT=$(ECO_WORK) $(PNR) eco/metal_route.tcl 2>&1 \
+		| tee $(ECO_WORK)/check.log | grep '^ECO'
+	cp $(ECO_WORK)/lpc.def $(RESULTS)/6_final.def
+	$(ORFS) GRADE=$(ECO_BASE) do-gds KLAYOUT_TECH_FILE=$(abspath $(STREAM_TECH))
+	cp $(ECO_WORK)/lpc.def $(ECO_WORK)/lpc.odb $(ECO_WORK)/lpc.v $(FINAL)/
+	cp build/$(ECO_BASE)/xfer_pin_order.txt $(BUILD)/xfer_pin_order.txt
+	$(PYTHON_EXE) flow/stream_finish.py $(RESULTS)/6_final.gds $@
+
+endif
 
 final: $(FINAL)/lpc.gds
 
@@ -358,7 +405,7 @@ test: check-constraints-made
 	echo -e "$$verdicts"; \
 	exit $$status
 
-GRADE_BENCH := $(if $(filter lpc100 $(ECOS),$(GRADE)),grade-bench)
+GRADE_BENCH := $(if $(filter lpc100 lpc100_eco1,$(GRADE)),grade-bench)
 
 # The ID bench compares ID with the level's code from the bench defines of its
 # design description. lpc100 of release 1.3 reads lpc's code, which its ECO
@@ -370,7 +417,13 @@ id-bench: $(RTL)
 
 eco-test: $(RTL)
 	$(MAKE) --no-print-directory function FUNCTION_CHECKS=lock,design,bench
-	$(MAKE) --no-print-directory id-bench grade-bench
+	$(MAKE) --no-print-directory id-bench $(GRADE_BENCH) $(REFUSAL_BENCH)
+
+# The directed bench of lpc5_eco1's fix, on the patched RTL
+REFUSAL_BENCH := $(if $(filter lpc5_eco1,$(GRADE)),refusal-bench)
+
+refusal-bench: $(RTL)
+	tools/refusal_bench.sh $(DESIGN) $(BUILD)/refusal_bench
 
 # The unit testbenches at each level's taps (4 on lpc, 5 on lpc5)
 UNIT_BENCHES := $(if $(filter lpc lpc5,$(GRADE)),unit-benches)
@@ -536,8 +589,9 @@ handoff: views views-check clock-trees routed-timing timing-record runs/$(GRADE)
 
 # Feed points of the sign-off's drop analysis, at the supply pins' ends on the
 # die edges. The committed list must equal the one generated from the layout.
-# lpc's outline and supply pins serve lpc100 and its ECO; lpc5 has its own.
-SOURCES := signoff/$(if $(filter lpc5,$(GRADE)),lpc5,lpc)_sources.toml
+# lpc's outline and supply pins serve lpc100 and its ECO; lpc5 and its ECO have
+# their own.
+SOURCES := signoff/$(if $(filter lpc5,$(PLACED_LEVEL)),lpc5,lpc)_sources.toml
 
 power-sources: $(FINAL)/lpc.gds scripts/power_sources.py
 	$(PYTHON) scripts/power_sources.py $(FINAL)/lpc.def $(SOURCES)
@@ -552,12 +606,14 @@ check-power-sources: $(FINAL)/lpc.gds scripts/power_sources.py
 check-supply-pins: $(HANDOFF)/lpc.lef scripts/check_supply_pins.py
 	$(PYTHON_EXE) scripts/check_supply_pins.py $(HANDOFF)/lpc.lef $(TECH_LEF)
 
-# lpc100 and its ECO drop into lpc's slot: their abstract must give lpc's
-# outline and every pin in the same place with the same shapes, supply pins too.
-# lpc5 has an outline of its own.
+# lpc100 and its ECO drop into lpc's slot, and lpc5's ECO into lpc5's: their
+# abstract must give the reference's outline and every pin in the same place
+# with the same shapes, supply pins too.
+FOOTPRINT_REFERENCE := $(if $(filter lpc5,$(PLACED_LEVEL)),lpc5,lpc)
+
 check-footprint: $(HANDOFF)/lpc.lef scripts/compare_footprints.py
-	if [ "$(GRADE)" = lpc ] || [ "$(GRADE)" = lpc5 ]; then echo "footprint: $(GRADE) is the reference of its outline"; \
-	else $(PYTHON) scripts/compare_footprints.py build/lpc/handoff/lpc.lef $(HANDOFF)/lpc.lef; fi
+	if [ "$(GRADE)" = $(FOOTPRINT_REFERENCE) ]; then echo "footprint: $(GRADE) is the reference of its outline"; \
+	else $(PYTHON) scripts/compare_footprints.py build/$(FOOTPRINT_REFERENCE)/handoff/lpc.lef $(HANDOFF)/lpc.lef; fi
 
 # Every hold exception of the shift constraints ends on the functional D pin of
 # a scan flop that scan_en switches, and starts at another clock's registers
@@ -602,6 +658,9 @@ grade-signoff: handoff check-floorplan
 	$(if $(GRADE_BENCH),tools/grade_bench.sh $(BUILD)/grade_bench $(DESIGN) || status=1;) \
 	$(if $(ID_BENCH),tools/id_bench.sh $(DESIGN) $(BUILD)/id_bench || status=1;) \
 	$(if $(ID_BENCH),tools/id_bench.sh $(DESIGN) $(BUILD)/id_bench_netlist $(LAYOUT)/lpc.v || status=1;) \
+	$(if $(REFUSAL_BENCH),tools/refusal_bench.sh $(DESIGN) $(BUILD)/refusal_bench_netlist $(LAYOUT)/lpc.v || status=1;) \
+	$(if $($(GRADE)_METAL),tools/changed_registers.sh $(LAYOUT)/lpc.odb build/$(ECO_BASE)/synth $(BUILD)/equivalence_unpatched \
+		$($(ECO_BASE)_DESIGN) eco/$(GRADE)_registers.txt || status=1;) \
 	exit $$status
 
 # A level already released must rebuild its released layout: its final DEF is
@@ -609,6 +668,7 @@ grade-signoff: handoff check-floorplan
 # of its ECO.
 lpc_RELEASED := released/lpc_release_1_4.sha256
 lpc100_eco1_RELEASED := released/lpc100_eco1_release_1_4.sha256
+lpc5_RELEASED := released/lpc5_release_1_6.sha256
 
 check-released: $(FINAL)/lpc.gds
 	@if [ -z "$($(GRADE)_RELEASED)" ]; then echo "released: $(GRADE) has no released layout to match"; \
