@@ -55,7 +55,7 @@ PLACE_SCRIPTS := flow/config.mk flow/scan_cells.tcl flow/scan_stitch.tcl flow/pl
 	function equivalence test signoff release cts grt route final views views-check clock-trees routed-timing handoff \
 	power-sources check-power-sources check-supply-pins check-hold-exceptions power-breakdown \
 	grade-test grade-signoff grade-release check-footprint grade-bench id-bench eco-test check-released unit-benches \
-	refusal-bench
+	refusal-bench check-spares
 all: place handoff
 
 # A target followed by a grade's name runs for that grade alone: make place-lpc100,
@@ -73,7 +73,7 @@ $(foreach grade,$(GRADES) $(ECOS),$(eval $(call grade_target,$(grade))))
 # that grade alone
 SETTINGS_synth = $(SYNTH) -sdc $(FUNC_SDC) -rtl $(RTL)
 SETTINGS_floorplan = grade $(GRADE), setup margin at the floorplan $($(GRADE)_FLOORPLAN_SETUP_MARGIN)
-SETTINGS_cts = grade $(GRADE), setup margin $($(GRADE)_SETUP_MARGIN), repair $($(GRADE)_TREE_REPAIR), scan-enable tree $($(GRADE)_SCAN_ENABLE_TREE)$(if $($(GRADE)_MACRO_CLOCK_DRIVER), and SRAM clock drivers $($(GRADE)_MACRO_CLOCK_DRIVER))$(if $($(GRADE)_ROOT_GATE_CENTRED), and the root gate centred)$(if $($(GRADE)_TREE_SLEW), and tree slew $($(GRADE)_TREE_SLEW))$(if $($(GRADE)_LONG_CLOCK_NET), and size 16 on clock nets over $($(GRADE)_LONG_CLOCK_NET) um)
+SETTINGS_cts = grade $(GRADE), setup margin $($(GRADE)_SETUP_MARGIN), repair $($(GRADE)_TREE_REPAIR), scan-enable tree $($(GRADE)_SCAN_ENABLE_TREE)$(if $($(GRADE)_MACRO_CLOCK_DRIVER), and SRAM clock drivers $($(GRADE)_MACRO_CLOCK_DRIVER))$(if $($(GRADE)_ROOT_GATE_CENTRED), and the root gate centred)$(if $($(GRADE)_TREE_SLEW), and tree slew $($(GRADE)_TREE_SLEW))$(if $($(GRADE)_LONG_CLOCK_NET), and size 16 on clock nets over $($(GRADE)_LONG_CLOCK_NET) um)$(if $($(GRADE)_SPARE_PITCH), and spare islands at $($(GRADE)_SPARE_PITCH) um)
 SETTINGS_grt = grade $(GRADE), setup margin at global route $($(GRADE)_ROUTE_SETUP_MARGIN), repair $($(GRADE)_ROUTE_REPAIR)
 
 $(BUILD)/settings/%.txt: FORCE
@@ -206,7 +206,7 @@ place: $(RESULTS)/3_place.odb $(BUILD)/placed_timing.rpt runs/$(GRADE)_placed.pn
 
 # Clock trees, with setup and hold repaired at both corners behind them
 CTS_SCRIPTS := $(BUILD)/settings/cts.txt flow/config.mk flow/tie_padding.tcl flow/cts.tcl flow/post_cts.tcl flow/flow_sdc.tcl flow/reset_trees.tcl \
-	flow/buffer_trees.tcl flow/port_trees.tcl
+	flow/buffer_trees.tcl flow/port_trees.tcl flow/spare_cells.tcl
 
 $(STAMPS)/cts.sha: $(RESULTS)/3_place.odb $(CTS_SCRIPTS) $(FUNC_SDC) tools/tools.mk $(LAYOUT_SETUP) \
 		$(STAMPS)/tools.txt FORCE
@@ -365,6 +365,19 @@ PLACED_DEF := $(PLACED_BASE)/3_place.def
 check-floorplan: $(PLACED_DB)
 	LPC_DEF=$(PLACED_DEF) LPC_CONFIG=flow/config.mk GRADE=$(PLACED_LEVEL) $(PNR) scripts/check_floorplan.tcl 2>&1 \
 		| tee $(BUILD)/check_floorplan.log
+
+# Spare-cell islands of a level that sets their pitch, on its final layout, since
+# they join behind the clock trees. The check must also fail on a copy with one
+# cell slid against a tie.
+SPARE_DEF := build/$(PLACED_LEVEL)/final/lpc.def
+
+check-spares: $(FINAL)/lpc.gds scripts/check_spares.tcl scripts/check_setup.tcl scripts/spare_reach.py
+	LPC_DEF=$(SPARE_DEF) LPC_CONFIG=flow/config.mk GRADE=$(PLACED_LEVEL) $(PNR) scripts/check_spares.tcl 2>&1 \
+		| tee $(BUILD)/check_spares.log | grep -E '^(FAULT|Spare)'
+	LPC_DEF=$(SPARE_DEF) LPC_OUT=$(BUILD)/spare_tie_gap.def $(PNR) tests/cases/spare_tie_gap.tcl > $(BUILD)/spare_tie_gap.log 2>&1
+	if LPC_DEF=$(BUILD)/spare_tie_gap.def LPC_CONFIG=flow/config.mk GRADE=$(PLACED_LEVEL) $(PNR) scripts/check_spares.tcl \
+		> $(BUILD)/check_spares_gap.log 2>&1; then echo "spares: the check passed a tie without its gap"; exit 1; fi
+	grep '^FAULT' $(BUILD)/check_spares_gap.log
 
 check-constraints: $(RESULTS)/3_place.odb
 	for sdc in $(FUNC_SDC) $(SHIFT_SDC); do \
@@ -649,6 +662,7 @@ signoff: check-constraints-made
 
 grade-signoff: handoff check-floorplan
 	status=0; \
+	$(if $($(GRADE)_SPARE_PITCH),$(MAKE) --no-print-directory check-spares || status=1;) \
 	$(MAKE) --no-print-directory check-released || status=1; \
 	signoff run $(CONFIG) --out $(BUILD)/signoff || status=1; \
 	$(MAKE) --no-print-directory check-supply-pins check-power-sources check-hold-exceptions check-footprint || status=1; \

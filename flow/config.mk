@@ -87,6 +87,9 @@ export LPC_MACRO_CLOCK_DRIVER = $($(GRADE)_MACRO_CLOCK_DRIVER)
 export LPC_ROOT_GATE_CENTRED = $($(GRADE)_ROOT_GATE_CENTRED)
 export LPC_LONG_CLOCK_NET = $($(GRADE)_LONG_CLOCK_NET)
 
+# Spare-cell islands, behind the trees, on a level that gives their pitch
+export LPC_SPARE_PITCH = $($(GRADE)_SPARE_PITCH)
+
 # Global route. Hold in shift and antenna repair, with a margin of our own,
 # follow in a session of their own (flow/shift_hold.tcl).
 export PRE_GLOBAL_ROUTE_TCL = $(LPC_FLOW)/global_route.tcl

@@ -30,6 +30,8 @@
 #   _TREE_REPAIR, _ROUTE_REPAIR  failing: setup repair at the tree stage or at
 #                  global route changes the cells of failing paths alone; all:
 #                  it may resize any cell
+#   _SPARE_PITCH   pitch in um of the grid of spare-cell islands; no spare
+#                  cells if unset
 
 GRADES := lpc lpc100 lpc5
 GRADE ?= lpc
@@ -95,6 +97,11 @@ lpc5_ROUTE_SETUP_MARGIN := 0
 lpc5_SCAN_ENABLE_TREE := 0
 lpc5_TREE_REPAIR := all
 lpc5_ROUTE_REPAIR := failing
+
+# lpc5 is the base of metal-only fixes. Its spare-island pitch is 10% under the
+# reach of a size-1 driver at ss within the 0.5 ns slew limit, which
+# scripts/spare_reach.py derives from the slow Liberty and the wire capacitance.
+lpc5_SPARE_PITCH := 80
 
 ifeq ($(filter $(GRADE),$(GRADES) $(ECOS)),)
 $(error GRADE=$(GRADE) is none of $(GRADES) $(ECOS))

@@ -61,6 +61,14 @@ if {$::env(LPC_LONG_CLOCK_NET) ne ""} {
   puts "Long clock nets: $resized tree cells now of size 16"
 }
 
+# Spare-cell islands, on a level that gives their pitch. They join after the
+# tree: on lpc5 the builder's topology moved the latest sink by up to 0.7 ns with
+# island changes that moved no sink. They are legalized with the repairs below,
+# keeping the tie padding, and stay fixed from then on.
+if {$::env(LPC_SPARE_PITCH) ne ""} {
+  source [file join [file dirname [info script]] spare_cells.tcl]
+}
+
 estimate_parasitics -placement
 
 # Reset trees, built ahead of the repairs below so that repair_design does not
@@ -85,5 +93,10 @@ repair_design
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
 
 write_def $::env(RESULTS_DIR)/4_cts.def
