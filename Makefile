@@ -319,7 +319,7 @@ else
 # wiring is spliced into the base, and every other net's wiring, every cell and
 # the fill are compared with the base.
 METAL_ECO_SCRIPTS := eco/$(GRADE)_edits.tcl eco/$(GRADE)_registers.txt eco/metal_route.tcl eco/splice_wires.py \
-	eco/compare_wires.py tools/changed_registers.sh tools/equivalence.sh
+	eco/compare_wires.py scripts/net_slew.tcl tools/changed_registers.sh tools/equivalence.sh
 
 $(STAMPS)/eco.sha: $(STAMPS)/start.sha $(NETLIST) $(METAL_ECO_SCRIPTS) $($(ECO_BASE)_DESIGN) $(SRAM_LEF_COPIES) \
 		tools/tools.mk $(STAMPS)/tools.txt FORCE
@@ -340,6 +340,11 @@ $(FINAL)/lpc.gds: $(STAMPS)/eco.sha $(STREAM_TECH)
 		2>&1 | tee $(ECO_WORK)/compare.log
 	LPC_STEP=check LPC_LEFS="$(ECO_LEFS)" LPC_OUT=$(ECO_WORK) $(PNR) eco/metal_route.tcl 2>&1 \
 		| tee $(ECO_WORK)/check.log | grep '^ECO'
+	LPC_ODB=$(ECO_WORK)/lpc.odb LPC_LIBS="$(SLOW_LIB) $(SRAM_LIBS)" LPC_RCX=$(RCX_RULES_DIR)/rules.openrcx.sky130A.max.calibre \
+		LPC_SDC=$(FUNC_SDC) LPC_NETS="$$(sed 's/\\//g' $(ECO_WORK)/routed_nets.txt | tr '\n' ' ')" LPC_LIMIT=0.5 \
+		LPC_REPORT=$(ECO_WORK)/net_slew.rpt $(PNR) scripts/net_slew.tcl > $(ECO_WORK)/net_slew.log 2>&1 \
+		|| { cat $(ECO_WORK)/net_slew.rpt; exit 1; }
+	cat $(ECO_WORK)/net_slew.rpt
 	cp $(ECO_WORK)/lpc.def $(RESULTS)/6_final.def
 	$(ORFS) GRADE=$(ECO_BASE) do-gds KLAYOUT_TECH_FILE=$(abspath $(STREAM_TECH))
 	cp $(ECO_WORK)/lpc.def $(ECO_WORK)/lpc.odb $(ECO_WORK)/lpc.v $(FINAL)/

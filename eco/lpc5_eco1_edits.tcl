@@ -1,14 +1,14 @@
 # lpc5_eco1 on the lpc5 base: connection edits only, on spare cells
 #
-# The base forms the run term of core_refused in one gate, keep_n =
-# !(core_write & (run | core_may_run)), whose only load is the refusal nand.
-# We put the missing-macro term beside it:
+# The base's refusal nand forms core_refused = !(keep_n & clear), where keep_n
+# = !(core_write & (run | core_may_run)) comes from one gate and clear is every
+# other refusal term. We add the missing-macro term on the clear side:
 #   macro_present = nand2(coef_select[9], coef_select[8])
-#   write_refused = o21ai(A1 macro_present, A2 core_write_n, B1 keep_n)
-#                 = core_write & (run | core_may_run | coef_select[9:8] == 3)
-#   write_allowed = inv(write_refused), into the refusal nand
-# in place of keep_n. The proof of the routed netlist against the patched RTL
-# checks the result.
+#   write_allowed = or2(core_write_n, macro_present)
+#   clear_checked = and2(clear, write_allowed), into the refusal nand
+# keep_n's driver is a size-1 gate 54 um from the nearest island, too weak to
+# carry its net that far within the slew limit, so its net stays as it is. The
+# proof of the routed netlist against the patched RTL checks the result.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -50,12 +50,14 @@ foreach iterm [$keep_n getITerms] {
     lappend loads $iterm
   }
 }
-set refusal_pin [lindex $loads 0]
-set refusal_gate [[$refusal_pin getInst] getName]
-if {[llength $loads] != 1 || ![string match sky130_fd_sc_hd__nand2_* [[[$refusal_pin getInst] getMaster] getName]]} {
+set refusal [[lindex $loads 0] getInst]
+if {[llength $loads] != 1 || ![string match sky130_fd_sc_hd__nand2_* [[$refusal getMaster] getName]]} {
   error "ECO: the run term [$keep_n getName] does not end on one refusal nand"
 }
-puts "ECO: run term $run_gate ([$keep_n getName]), refusal nand $refusal_gate pin [[$refusal_pin getMTerm] getName]"
+set refusal_gate [$refusal getName]
+set clear_pin [$refusal findITerm [expr {[[[lindex $loads 0] getMTerm] getName] eq "A" ? "B" : "A"}]]
+set clear [$clear_pin getNet]
+puts "ECO: run term $run_gate ([$keep_n getName]), refusal nand $refusal_gate, clear [$clear getName]"
 set core_write_n [eco_net $run_gate B1_N]
 set select_9 [eco_net {u_reg_port.coef_select[9]$_DFFE_PP0P_} Q]
 set select_8 [eco_net {u_reg_port.coef_select[8]$_DFFE_PP0P_} Q]
@@ -151,24 +153,22 @@ eco_connect $nand A $select_9
 eco_connect $nand B $select_8
 set macro_present [eco_output $nand Y eco1_macro_present]
 
-# write_refused and write_allowed near the run gate and the refusal nand
-lassign [eco_centre [eco_inst $run_gate]] xr yr
-lassign [eco_centre [eco_inst $refusal_gate]] xn yn
-set oai [eco_spare o21ai_2 [expr {($xr + $xn) / 2}] [expr {($yr + $yn) / 2}]]
-eco_connect $oai A1 $macro_present
-eco_connect $oai A2 $core_write_n
-eco_connect $oai B1 $keep_n
-set write_refused [eco_output $oai Y eco1_write_refused]
+# write_allowed and clear_checked near the refusal nand and the drivers of
+# core_write_n and clear
+lassign [eco_centre $refusal] xn yn
+set or [eco_spare or2_2 $xn $yn]
+eco_connect $or A $core_write_n
+eco_connect $or B $macro_present
+set write_allowed [eco_output $or X eco1_write_allowed]
 
-set inverter [eco_spare inv_2 $xn $yn]
-eco_connect $inverter A $write_refused
-set write_allowed [eco_output $inverter Y eco1_write_allowed]
-
-$refusal_pin disconnect
-$refusal_pin connect $write_allowed
+set and [eco_spare and2_2 $xn $yn]
+eco_connect $and A $clear
+eco_connect $and B $write_allowed
+$clear_pin disconnect
+$clear_pin connect [eco_output $and X eco1_clear_checked]
 
 set eco_nets [lsort -unique $eco_nets]
-foreach inst [list $nand $oai $inverter] {
+foreach inst [list $nand $or $and] {
   lassign [eco_centre $inst] x y
   puts [format "ECO: spare %s (%s) at %.1f %.1f um" [$inst getName] [[$inst getMaster] getName] \
     [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]

@@ -7,6 +7,9 @@ foreach lib $::env(LPC_LIBS) {
 read_db $::env(LPC_ODB)
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(LPC_RCX)
+set spef [file rootname $::env(LPC_REPORT)].spef
+write_spef $spef
+read_spef $spef
 set ::clock_tree_built 1
 read_sdc $::env(LPC_SDC)
 
@@ -14,7 +17,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set limit $::env(LPC_LIMIT)
 set report [open $::env(LPC_REPORT) w]
-puts $report [format "%-34s %-30s %5s %9s %9s %9s" net driver loads length_um cap_ff slew_ns]
+puts $report [format "%-34s %-30s %5s %9s %9s %9s" net driver loads length_um load_ff slew_ns]
 set misses 0
 foreach name $::env(LPC_NETS) {
   set net [$block findNet $name]
@@ -39,7 +42,11 @@ foreach name $::env(LPC_NETS) {
   }
   set wire [$net getWire]
   set length [expr {$wire == "NULL" ? 0.0 : double([$wire getLength]) / $dbu}]
-  set cap [expr {[get_property [get_nets [list $name]] capacitance] * 1e3}]
+  with_output_to_variable net_report {report_net -digits 5 [list $name]}
+  if {![regexp {Total capacitance: ([0-9.]+)-([0-9.]+)} $net_report -> cap_low cap]} {
+    error "net slew: no capacitance for $name"
+  }
+  set cap [expr {$cap * 1e3}]
   puts $report [format "%-34s %-30s %5d %9.1f %9.2f %9.3f" $name $driver $loads $length $cap $worst]
   if {$worst > $limit} {
     incr misses
