@@ -602,8 +602,20 @@ runs/$(GRADE)_congestion.png: $(RESULTS)/4_cts.odb flow/congestion_image.tcl flo
 	LPC_DEF=$(RESULTS)/4_cts.def LPC_IMAGE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
 		timeout 600 openroad -exit -no_init -threads $(THREADS) flow/congestion_image.tcl
 
+# The spare islands of a level that has them, and a metal-only ECO's spares and
+# nets in the part of the die that it touches
+runs/$(GRADE)_spares.png: $(FINAL)/lpc.gds scripts/spare_image.tcl
+	LPC_DEF=$(FINAL)/lpc.def LPC_IMAGE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+		timeout 600 openroad -exit -no_init -threads $(THREADS) scripts/spare_image.tcl > $(BUILD)/spare_image.log 2>&1
+
+runs/$(GRADE)_cells.png: $(FINAL)/lpc.gds scripts/spare_image.tcl
+	LPC_DEF=$(FINAL)/lpc.def LPC_IMAGE=$(abspath $@) LPC_AREA="$($(GRADE)_PICTURE_AREA)" \
+		LPC_NETS="$$(sed 's/\\//g' $(ECO_WORK)/routed_nets.txt | grep -v '_tie_lo$$' | tr '\n' ' ')" QT_QPA_PLATFORM=offscreen \
+		timeout 600 openroad -exit -no_init -threads $(THREADS) scripts/spare_image.tcl > $(BUILD)/cells_image.log 2>&1
+
 handoff: views views-check clock-trees routed-timing timing-record runs/$(GRADE)_routed.png \
-	runs/$(GRADE)_edge.png $(if $(filter $(GRADE),$(ECOS)),,runs/$(GRADE)_congestion.png)
+	runs/$(GRADE)_edge.png $(if $(filter $(GRADE),$(ECOS)),,runs/$(GRADE)_congestion.png) \
+	$(if $($(GRADE)_SPARE_PITCH),runs/$(GRADE)_spares.png) $(if $($(GRADE)_METAL),runs/$(GRADE)_cells.png)
 
 # Feed points of the sign-off's drop analysis, at the supply pins' ends on the
 # die edges. The committed list must equal the one generated from the layout.
@@ -665,11 +677,12 @@ signoff: check-constraints-made
 	done; \
 	exit $$status
 
+# SIGNOFF_OPTIONS=--record writes the run's figures into runs/signoff.csv
 grade-signoff: handoff check-floorplan
 	status=0; \
 	$(if $($(GRADE)_SPARE_PITCH),$(MAKE) --no-print-directory check-spares || status=1;) \
 	$(MAKE) --no-print-directory check-released || status=1; \
-	signoff run $(CONFIG) --out $(BUILD)/signoff || status=1; \
+	signoff run $(CONFIG) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff || status=1; \
 	$(MAKE) --no-print-directory check-supply-pins check-power-sources check-hold-exceptions check-footprint || status=1; \
 	tools/equivalence.sh $(LAYOUT)/lpc.odb $(BUILD)/synth $(BUILD)/equivalence_final $(DESIGN) || status=1; \
 	tools/scan_shift.sh $(LAYOUT)/lpc.odb $(STITCH_LOG) $(BUILD)/scan_shift || status=1; \

@@ -15,6 +15,9 @@ everything below holds for both unless a grade is named. From release 1.5 it is
 also built as ``lpc5``, a derivative with five taps in each direction, seven line
 banks and three coefficient macros (section The 5-tap derivative). Everything
 below describes the 4-tap block, and that section gives what five taps change.
+From release 1.6 ``lpc5`` carries spare cells (section Spare cells of lpc5), and
+the revision ``lpc5_eco1`` is made on its layout in metal alone (section
+Metal-only revision lpc5_eco1).
 The interface description (Ports and registers) lists the ports and registers.
 This document is the specification: it fixes the
 data formats, the algorithms, the crossing and reset rules, and the floorplan and
@@ -520,7 +523,9 @@ toggle handshake with held data, and sends it again if it changed in flight. The
 core takes a set only whole. After each core reset the port sends the set again.
 A coefficient load is accepted only while RUN is 0 and the core holds RUN = 0;
 otherwise it ends with reg_error and nothing is written, so a load and a read
-never meet on one entry.
+never meet on one entry. On ``lpc5_eco1`` a load to a coefficient macro that the
+level does not have is refused in the same way at any time (section Metal-only
+revision lpc5_eco1).
 
 
 Clock stop
@@ -1041,6 +1046,13 @@ also know the number of taps, because that sets the coefficient layout. ID bits
      - 1
      - 1
      - 0x4C504311
+   * - ``lpc5_eco1``
+     - 1
+     - 1
+     - 0x4C504311
+
+``lpc5_eco1`` keeps the ID of ``lpc5``. Its one change needs nothing of software
+that loads the right number of macros, so software need not tell the two apart.
 
 Release 1.4 gave bits 7:0 to the grade alone, and the released parts keep their
 values under the two fields. We did not give ``lpc5`` the next code, 0x03.
@@ -1084,6 +1096,10 @@ level's description and passes its defines on.
      - 8'h02
    * - ``lpc5``
      - design_lpc5.json
+     - 5
+     - 8'h11
+   * - ``lpc5_eco1``
+     - design_lpc5_eco1.json
      - 5
      - 8'h11
 
@@ -1155,7 +1171,7 @@ The top-level testbench takes the expected ID from the package, so it checks
 that the layout reads what the level's define says, not that the define is right.
 A separate small testbench reads ID after each reset and compares it with the
 value of this section for the level, which each design description passes to it.
-It runs on ``lpc``, on the ECO (its RTL and its routed netlist) and on ``lpc5``.
+It runs on the RTL and on the routed netlist of ``lpc``, ``lpc5`` and both ECOs.
 The routed ECO netlist is proved equal to the RTL with code 0x02, and a proof
 against code 0x01 must fail at reg_rdata bits 1 and 0 alone.
 
@@ -1213,7 +1229,8 @@ Five 16-bit coefficients per phase take two and a half macro words. Taps 0 to 3
 sit in macros 0 and 1 as before, and tap 4 in bits 15:0 of macro 2. Bits 31:16 of
 macro 2 are loaded as zero and never read. The macro field of COEF_INDEX goes up
 to 2. Loading is otherwise unchanged, and a load is still accepted only while the
-resampler is disabled.
+resampler is disabled. A load with field 3 writes nothing, and only ``lpc5_eco1``
+answers it with reg_error (section Metal-only revision lpc5_eco1).
 
 Line time
 ---------
@@ -1271,7 +1288,8 @@ needs (2.564 x 0.984 + 0.602) / (0.45 - 0.016) = 7.20 mm2. At 1.4 with ``lpc``'s
 margins the smallest width in 10 um steps that holds it is 2,280 um, which gives
 the outline below, 5% under the cap. The first placement on it stood at 45.0%,
 and the routed block uses 45.2% of the core with the macros counted (run record
-"lpc5: first synthesis and layout", section Outline).
+"lpc5: first synthesis and layout", section Outline). The spare cells of release
+1.6 raise that to 45.69% (section Spare cells of lpc5).
 
 .. list-table:: Outline of ``lpc5``
    :header-rows: 1
@@ -1327,11 +1345,352 @@ trees):
 * A tree cell that drives a clock net over 400 um long takes size 16, because the
   builder underestimates the delay of such a wire by about 0.25 ns.
 
+The spare cells of release 1.6 join behind the tree, and with them the latest
+sink is at 3.405 ns with 0.374 ns of skew at ss.
+
 Every SRAM clock pin has a leaf buffer of its own, sized for a flop by the
 builder. On ``lpc5`` that driver is a clkbuf_16, so that the SRAM clock pins are
 held to the same 150 ps at tt as the register clock pins. The worst of them reads
 65 ps at tt and 108 ps at ss, and the project's clock-tree report fails make
 signoff when one is over 150 ps at tt.
+
+
+Spare cells of lpc5
+===================
+
+From release 1.6 ``lpc5`` is the base for changes of function made in metal
+alone, so it carries islands of spare cells. Such a fix connects spare cells to
+existing nets with new wires and adds, removes, moves or resizes no cell. The
+islands hold no registers, because a spare register would have to be clocked by
+the tree to be timed without an exception, and the islands join after the tree
+(section Placement of the islands). A fix that needs a new register therefore
+cannot be made in metal on this base. ``lpc``, ``lpc100`` and ``lpc100_eco1`` have
+no spare cells and rebuild byte for byte as released.
+
+Reach and pitch
+---------------
+
+The pitch comes from reach, not from area. A fix extends an existing net from its
+driver to an input on the nearest island, and the driver keeps its size, so the
+longer net must stay within the 0.5 ns slew limit at ss. scripts/spare_reach.py
+reads each common size-1 driver in the slow Liberty (ss_100C_1v60) with 0.5 ns at
+its input, and finds the load at which its output reaches 0.5 ns. It takes off
+the driver's usual load, which is the median over its nets on release 1.5's routed
+``lpc5``, and the heaviest input of an island, 4.86 fF (a21oi_2 pin A2). The rest
+is left for wire. A route to the far corner of a grid square runs as far across
+as down, and we count each way on its heavier layer (met3 at 0.215 fF/um, met4 at
+0.148 fF/um), which gives 0.1815 fF/um. Routed nets of release 1.5 average
+0.170 fF/um, so the figure leaves a little in hand.
+
+.. list-table:: Reach of size-1 drivers at ss_100C_1v60, 0.5 ns in and out
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Driver
+     - Load at the limit (fF)
+     - Usual load (fF)
+     - Left for wire (fF)
+     - Reach (um)
+   * - sdfxtp_1 Q
+     - 33.1
+     - 12.0
+     - 16.3
+     - 89.6
+   * - dfrtp_1 Q
+     - 35.8
+     - 13.8
+     - 17.1
+     - 94.3
+   * - sdfrtp_1 Q
+     - 37.2
+     - 13.8
+     - 18.6
+     - 102.3
+   * - nand2_1 Y
+     - 29.6
+     - 5.3
+     - 19.4
+     - 106.9
+   * - inv_1 Y
+     - 38.7
+     - 6.6
+     - 27.2
+     - 150.0
+
+The scan flop sdfxtp_1 sets the reach at 89.6 um. Size-1 NOR2, AOI, OAI and XOR2
+gates reach only 23 to 30 um, which no grid of islands can serve, so a fix takes
+their signal after the cell that reads it (most of them drive one load). A buf_1
+reaches 74 um, and a fix can tap the net at its input instead.
+
+On a square grid the point farthest from any island lies half a pitch across and
+half a pitch down from one, so its route is one pitch long. Legalization moves
+island cells by 4 um (median) and up to 16 um, so the pitch is set 10% under the
+reach and rounded down to 5 um. With 0.9 x 89.6 = 80.6 um that gives a pitch of
+80 um.
+
+Islands
+-------
+
+An island takes two rows. The lower row holds a buf_4 for nets that must leave
+the island, an inv_2, a nand2_2 and a nor2_2. The upper row holds a tie cell
+(conb_1) and three cells taken in turn from a rotation of seven: and2_2, or2_2,
+a21oi_2, o21ai_2, mux2_2, xor2_1 and diode_2. The island in grid column c and row
+r starts the rotation at (3c + 5r) mod 7, so an island and its four grid
+neighbours hold every function between them. For example, island x06y34 starts at
+(18 + 170) mod 7 = 6 and holds diode_2, and2_2 and or2_2.
+
+The XOR2 is the size-1 cell, because the size-2 cell has input pins of 8 to
+9 fF, which would take about 25 um off the reach. The diode is there because a
+route in metal alone cannot add one where a new wire breaks an antenna rule.
+
+The tie's LO output holds every spare input, the diode's pin included, because
+the timer takes an open diode pin for a floating input. The tie has one free site
+on each side. The flow spaces ties from their neighbours only while it legalizes,
+and a tie next to a small OAI breaks the kit's npc.2 rule. A spare is free while
+all its inputs are on the tie net and its output is open. Cells are named
+spare_xCCyRR_FUNCTION after the island's grid column and row (spare_x06y34_and2,
+with the tie net spare_x06y34_tie_lo), so that every script finds them by name.
+They are dont_touch.
+
+Placement of the islands
+------------------------
+
+flow/spare_cells.tcl lays a grid of 27 x 40 squares of 80 um over ``lpc5``'s
+free standard-cell rows. It keeps out the macros and their halos, the placement
+blockages, the pass-through fences and the tap cells, and puts one island in each
+square that has room, at the place nearest the middle of the square's free rows.
+352 squares have no room, which leaves 728 islands.
+
+The islands join after the clock trees (flow/post_cts.tcl), ahead of the reset
+trees and the timing repairs. They are legalized with the repairs and fixed from
+then on. We first created them after global placement. Over six island rules,
+clk_core's latest sink at ss then came out between 3.473 and 4.121 ns against the
+3.5 ns target, although the sinks moved only 3.2 um (median), because the tree
+builder changed its topology (759 leaf buffers against 591, and two more levels).
+Behind the tree the latest sink is at 3.405 ns with 0.374 ns of skew, against
+3.382 and 0.349 ns on release 1.5's layout.
+
+.. list-table:: Spare cells of ``lpc5``
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Value
+   * - islands
+     - 728
+   * - cells
+     - 5,824
+   * - cell area
+     - 36,822 um2, 5.0% of the standard-cell area (fill and decap aside)
+   * - utilization of the core, macros counted
+     - 45.69%, against 45.24% without the islands
+
+The check
+---------
+
+make check-spares runs scripts/check_spares.tcl on the final DEF, and make
+signoff runs it on ``lpc5``. It counts the islands and their mix of cells,
+measures the pitch, the distance from every logic cell to the nearest island and
+the gap on each side of every tie, and checks that the spares are fixed and
+outside every keep-out. It fails when a logic cell outside the keep-outs lies
+beyond the reach.
+
+.. list-table:: make check-spares on the release 1.6 layout of ``lpc5``
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Target
+     - Result
+   * - pitch, median spacing in x and y
+     - 80 um set, 80 um derived
+     - 79.9 x 78.9 um
+   * - farthest logic cell from an island
+     - 89.6 um reach
+     - 81.2 um
+   * - logic cells beyond the reach, outside the keep-outs
+     - 0
+     - 0
+   * - tie cells with a free site on each side
+     - all
+     - 778 of 778
+   * - farthest logic cell from each rotation function
+     -
+     - 218.8 um
+
+The reach does not cover the 1,514 logic cells in the pass-through channel, its
+fences and the blockages, where no island may stand. They lie up to 245 um from
+an island. The check was seen to fail on a copy of the layout with one cell slid
+against a tie (tests/cases/spare_tie_gap.tcl), with "FAULT: 1 tie cells have no
+free site on each side", and make check-spares repeats that case on every run.
+
+
+Metal-only revision lpc5_eco1
+=============================
+
+``lpc5_eco1`` is the first change made on the spare cells. On ``lpc5`` a
+COEF_DATA write to macro field 3, which names no macro, is acknowledged without
+error, writes nothing and steps the phase field, so a driver that miscounts the
+macros gets no sign of it. On ``lpc5_eco1`` that write is refused like a load
+while RUN is 1. It ends with reg_error in the cycle after the request, starts no
+core access, writes nothing and leaves COEF_INDEX as it was (Ports and registers,
+section Writes to a missing macro). The ID stays 0x4C504311, and nothing else
+changes at the pins or in the register map.
+
+In the RTL the fix is one more term of the register port's refusal condition,
+core_write && (coef_select[9:8] >= COEF_RAMS), with COEF_RAMS = 3 on ``lpc5``. It
+is a patch in eco/ that make applies to a copy of lpc_reg_port.sv, and the ECO's
+design description lists that copy, so rtl/ is unchanged and make still rebuilds
+the base. The ECO starts from the base's final DEF, whose sha256 make checks
+against the value recorded for release 1.6.
+
+Figures marked as a trial on the base come from a run of the ECO on the base
+before the base was taken as final. The ECO's sign-off figures take their place
+where they differ.
+
+Changed registers
+-----------------
+
+The registers whose next state the fix changes are found by proof on each
+register's data input, between the base netlist and the netlist of the patched
+RTL. Random patterns would almost never find them, because the refusal differs
+only when about 21 inputs hold given values at once (a write request to 0x11 with
+both macro bits set, and STOP, STOPPED, the soft and core resets, RUN and the
+core's run state at 0). The proof finds 50 registers of u_reg_port:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Register
+     - Bits
+   * - reg_ack, reg_error, access_toggle, access_write
+     - 1 each
+   * - access_state, access_select
+     - 2 each
+   * - access_index
+     - 10
+   * - access_data
+     - 32
+
+eco/lpc5_eco1_registers.txt holds the list, and the stage stops when the proof
+finds any other set. It was seen to stop on a wrong list (50 found, 1 expected).
+COEF_INDEX is not among them, because it steps when a load completes and so
+differs only a cycle later. The refusal bench checks it after every write.
+
+The cut
+-------
+
+In the base netlist the refusal condition ends in one nand2, core_refused =
+!(keep_n & clear). keep_n = !(core_write & (run | core_may_run)) is the run term,
+driven by an o21bai_1, and clear is every other refusal term, driven by a buf_2.
+The new term goes on the clear side, in three spare cells:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 42 32
+
+   * - New net
+     - Function
+     - Spare cell
+   * - eco1_macro_present
+     - nand2(coef_select[9], coef_select[8])
+     - nand2_2 of island x07y33, by the select flops
+   * - eco1_write_allowed
+     - or2(core_write_n, eco1_macro_present)
+     - or2_2 of island x06y34, nearest the refusal nand
+   * - eco1_clear_checked
+     - and2(clear, eco1_write_allowed), into the refusal nand in place of clear
+     - and2_2 of island x06y34
+
+The refusal nand then forms !(keep_n & clear & !(core_write & coef_select[9] &
+coef_select[8])). eco/lpc5_eco1_edits.tcl finds the cut by structure from
+core_may_run, takes the nearest free spare of each function, and only connects
+pins. The three spares leave their tie nets, and no cell is added, removed,
+resized or moved.
+
+The first trial on the base put the term on the keep_n side, in a nand2, an
+o21ai and an inverter. That extended keep_n, whose o21bai_1 stands 54 um from the
+nearest island, although a size-1 complex gate reaches only 23 to 30 um. Extracted
+at ss, keep_n read 0.775 ns and core_write_n, from a buf_1, 0.607 ns, both over
+the 0.5 ns limit. The mapping moved to the clear side, and the island rule stayed
+as it was, since the miss came from extending a gate that the reach leaves out.
+
+Route
+-----
+
+The touched nets are routed on met1 to met4 in a session of their own
+(eco/metal_route.tcl) that reads the DEF with every other net held as special
+wiring. Their wiring is spliced into the patched DEF (eco/splice_wires.py), and
+eco/compare_wires.py compares every other net's wiring with the base and stops on
+any change. It was seen to stop on a net shifted by one met2 track
+(tests/cases/eco_wire_shift.py). We did not use the ECO route of release 1.4,
+because it rips up the touched nets and lets the router rework the block. On
+``lpc100_eco1`` it rebuilt 110 nets and moved 45 neighbours, two clk_core leaf
+nets and four reset nets among them, and neither a wire type nor dont_touch keeps
+the router off them. The stage ends with scripts/net_slew.tcl, which extracts
+the touched nets at ss and stops when one is over 0.5 ns.
+
+.. list-table:: Nets rerouted, trial on the base
+   :header-rows: 1
+   :widths: 24 60 16
+
+   * - Class
+     - Nets
+     - Count
+   * - new
+     - eco1_macro_present (160 um), eco1_write_allowed (5 um),
+       eco1_clear_checked (61 um)
+     - 3
+   * - extended to a spare input
+     - coef_select[9], coef_select[8], core_write_n (net10139), clear (net10143)
+     - 4
+   * - spare tie nets
+     - the tie nets of islands x07y33 and x06y34
+     - 2
+   * - clock or reset
+     - none
+     - 0
+
+The trial rerouted 9 nets, against the ECO's goal of at most 40, with no routing
+and no antenna violation.
+
+.. list-table:: Slew of the extended nets at ss with extracted wires, trial on the base (ns)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Net
+     - Base
+     - After the ECO
+   * - core_write_n (buf_1, 77 um)
+     - 0.242
+     - 0.426
+   * - coef_select[9]
+     - 0.296
+     - 0.424
+   * - coef_select[8]
+     - 0.274
+     - 0.354
+   * - clear
+     - 0.086
+     - 0.103
+
+Checks
+------
+
+The trial's routed netlist is equal to the patched RTL, and the proof against
+the unpatched RTL fails at exactly the 50 registers above. make signoff repeats
+that failing proof on the ECO's layout and holds it to the list. The refusal
+bench (tb/eco) passes on the trial's routed netlist and fails on ``lpc5``'s RTL
+and routed netlist, where the writes with field 3 and RUN = 0 are answered after
+5 and 6 cycles without reg_error and the phase steps. make signoff also runs the
+locked top-level testbench and the ID bench on ``lpc5_eco1``, unchanged.
+
+The ECO's sign-off takes ``lpc5``'s limits and holds the base as frozen: ports,
+clock trees, every cell and fill in its place, pins, pin order and outline, and
+the met5 and via4 shapes. Its own goals are no cell added, removed, resized or
+moved, and at most 40 nets rerouted. No clock or reset net may be among them,
+because a clock net rerouted after sign-off changes its tree's skew.
 
 
 Power

@@ -25,3 +25,4 @@ lpc5_eco1_BENCH_PERIOD := 12.121
 lpc5_eco1_PATCH := eco/lpc5_eco1.patch
 lpc5_eco1_START_SHA256 := released/lpc5_release_1_6.sha256
 lpc5_eco1_METAL := 1
+lpc5_eco1_PICTURE_AREA := 430 2630 630 2790

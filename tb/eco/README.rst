@@ -11,10 +11,11 @@ acknowledges such a write without error, writes nothing, and still steps the
 phase field, so software that miscounts the macros never hears of it.
 
 lpc_refusal_tb checks this at the pins. Its expected outcomes are typed from the
-interface description (sections Register access and Where accesses meet), and
-the coefficients it expects come from its own table, never from the design. It
-imports lpc_pkg only for the reference model's types and sizes, and it stops at
-once when the package does not give ``lpc5``'s five taps and three macros.
+interface description (sections Register access, Writes to a missing macro and
+Where accesses meet), and the coefficients it expects come from its own table,
+never from the design. It imports lpc_pkg only for the reference model's types
+and sizes, and it stops at once when the package does not give ``lpc5``'s five
+taps and three macros.
 
 How it works
 ============
