@@ -18,6 +18,9 @@ set kept {}
 foreach name $shown_nets {
   set net [$block findNet $name]
   if {$net == "NULL"} {
+    set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$net == "NULL"} {
     error "spare image: no net $name"
   }
   foreach iterm [$net getITerms] {
