@@ -290,10 +290,11 @@ $(STAMPS)/start.sha: FORCE
 ifeq ($($(GRADE)_METAL),)
 
 $(STAMPS)/eco.sha: $(STAMPS)/start.sha $(NETLIST) eco/cone_patch.py eco/route.tcl eco/start_netlist.tcl \
-		flow/global_route.tcl flow/tie_padding.tcl $(SRAM_LEF_COPIES) $(FUNC_SDC) tools/tools.mk $(STAMPS)/tools.txt FORCE
+		flow/global_route.tcl flow/tie_padding.tcl $(SRAM_LEF_COPIES) $(FUNC_SDC) $(STREAM_TECH) tools/tools.mk \
+		$(STAMPS)/tools.txt FORCE
 	$(stamp)
 
-$(FINAL)/lpc.gds: $(STAMPS)/eco.sha $(STREAM_TECH)
+$(FINAL)/lpc.gds: $(STAMPS)/eco.sha
 	rm -rf $(ECO_WORK) $(FINAL) $(RESULTS) $(LOGS)
 	mkdir -p $(ECO_WORK) $(RESULTS) $(LOGS) $(FINAL)
 	LPC_LEFS="$(ECO_LEFS)" LPC_DEF=$(START_DEF) LPC_NETLIST=$(ECO_WORK)/start.v \
@@ -322,10 +323,10 @@ METAL_ECO_SCRIPTS := eco/$(GRADE)_edits.tcl eco/$(GRADE)_registers.txt eco/metal
 	eco/compare_wires.py scripts/net_slew.tcl tools/changed_registers.sh tools/equivalence.sh
 
 $(STAMPS)/eco.sha: $(STAMPS)/start.sha $(NETLIST) $(METAL_ECO_SCRIPTS) $($(ECO_BASE)_DESIGN) $(SRAM_LEF_COPIES) \
-		tools/tools.mk $(STAMPS)/tools.txt FORCE
+		$(STREAM_TECH) tools/tools.mk $(STAMPS)/tools.txt FORCE
 	$(stamp)
 
-$(FINAL)/lpc.gds: $(STAMPS)/eco.sha $(STREAM_TECH)
+$(FINAL)/lpc.gds: $(STAMPS)/eco.sha
 	rm -rf $(ECO_WORK) $(FINAL) $(RESULTS) $(LOGS)
 	mkdir -p $(ECO_WORK) $(RESULTS) $(LOGS) $(FINAL)
 	tools/changed_registers.sh build/$(ECO_BASE)/final/lpc.odb build/$(ECO_BASE)/synth $(ECO_WORK)/registers \
