@@ -646,11 +646,14 @@ change. Rows 52 to 56 keep its three serious and two minor findings.
        1.333 ns, and start nets stretched by 80 to 140 um missed by up to
        0.073 ns until new buffers mended them, which a change in metal cannot
        add.
-     - The pitch is derived from a size-1 driver's reach at ss (about 100 to
-       150 um) and recorded. Islands hold 6 to 8 cells, one of them a size-4
-       buffer, about 2,000 cells and 2% of the cell area in all. The fix is tried
-       on the base and its new nets checked for slew at ss before the base is
-       final, and a miss changes the islands, not the fix.
+     - The pitch is derived from a size-1 driver's reach at ss and recorded: a
+       scan flop's Q reaches 89.6 um, so islands stand 80 um apart. Each holds
+       8 cells, one of them a size-4 buffer, 5,824 cells and 5.0% of the cell
+       area in all, more than the 2% first estimated, because the drivers' own
+       loads shorten the reach. The fix was tried on the base and its new nets
+       extracted at ss. The first mapping stretched the net of a size-1 complex
+       gate, whose 20 to 30 um reach no grid serves, to 0.775 ns, so the mapping
+       moved to an input that a buffer drives. The islands stayed.
      - the sign-off's electrical check of ``lpc5_eco1``, and the trial of the fix
        on the base (runs/lpc5_spares.rst)
    * - 54
@@ -687,6 +690,6 @@ change. Rows 52 to 56 keep its three serious and two minor findings.
        step, and a tie beside an o21ai_0 breaks the kit's npc.2 rule in the base's
        DRC.
      - Every island keeps one free site on each side of its tie cell, and the
-       floorplan check tests each tie for it.
-     - the sign-off's DRC of ``lpc5``, and the floorplan check's tie gap, seen to
+       spare-cell check (make check-spares) tests each tie for it.
+     - the sign-off's DRC of ``lpc5``, and the spare-cell check's tie gap, seen to
        fail on an island without the gap (runs/lpc5_spares.rst)

@@ -43,16 +43,30 @@ lpc100_eco1,synth_cells,41097
 lpc100_eco1,timed_endpoints,34764
 lpc100_eco1,wire_length_um,3.1684e+06
 lpc5,bench_line_cycles,1045
-lpc5,cell_area_um2,625724
+lpc5,cell_area_um2,657972
 lpc5,core_area_um2,7.21673e+06
 lpc5,die_area_um2,7.27776e+06
 lpc5,excepted_endpoints,2408
 lpc5,exceptions,31
-lpc5,hold_slack_ns,0.078669
+lpc5,hold_slack_ns,0.073902
 lpc5,max_delays_ns,82.272
 lpc5,period_ns,12.121
-lpc5,power_mw,145.449
-lpc5,setup_slack_ns,1.40906
+lpc5,power_mw,145.964
+lpc5,setup_slack_ns,1.39874
 lpc5,synth_cells,42585
 lpc5,timed_endpoints,36383
-lpc5,wire_length_um,3.56263e+06
+lpc5,wire_length_um,3.62425e+06
+lpc5_eco1,bench_line_cycles,1045
+lpc5_eco1,cell_area_um2,657972
+lpc5_eco1,core_area_um2,7.21673e+06
+lpc5_eco1,die_area_um2,7.27776e+06
+lpc5_eco1,excepted_endpoints,2408
+lpc5_eco1,exceptions,31
+lpc5_eco1,hold_slack_ns,0.074087
+lpc5_eco1,max_delays_ns,82.272
+lpc5_eco1,period_ns,12.121
+lpc5_eco1,power_mw,145.964
+lpc5_eco1,setup_slack_ns,1.39874
+lpc5_eco1,synth_cells,42152
+lpc5_eco1,timed_endpoints,36383
+lpc5_eco1,wire_length_um,3.62454e+06
