@@ -324,6 +324,38 @@ reports and the changes that followed.
      -
      - 0
      - 0.626
+   * - lpc5_spares.rst, islands after global placement, six rules (working tree)
+     - route and make clock-trees; clk_core insertion 3.473 to 4.121 ns
+     - +1.189 (80 um rule, flow)
+     -
+     - +0.106
+     - 140
+     - 0
+     -
+   * - lpc5_spares.rst, islands behind the tree (commit d0e21cf)
+     - route and make clock-trees; clk_core insertion 3.405 ns
+     - +1.222 (flow)
+     -
+     - +0.091
+     - 147
+     - 0
+     - 0.658
+   * - lpc5_eco1.rst, ``lpc5`` base record run (17cc7a8)
+     - SIGNOFF PASS, every script
+     - +1.399
+     - 0
+     - +0.074
+     -
+     - 0
+     - 0.658
+   * - lpc5_eco1.rst, ``lpc5_eco1`` record run (17cc7a8)
+     - SIGNOFF PASS, frozen 8 of 8, 9 nets rerouted, every script
+     - +1.399
+     - 0
+     - +0.074
+     -
+     - 0
+     - 0.658
 
 The first sign-off ran on the layout of an earlier flow state, before the final
 hold and tree settings of layout_first.rst. signoff_second.rst is the run on the
@@ -345,6 +377,8 @@ handoff-lpc100). lpc100_eco1_routed.png and lpc100_eco1_edge.png show the layout
 of ECO lpc100_eco1 (make handoff-lpc100_eco1), and lpc100_eco1_cone.png its new
 cells in the rebuilt cone of reg_rdata bits 1 and 0 (eco/cone_image.tcl). The
 lpc5_*.png pictures are the same views of the 5-tap level (make place-lpc5 and
-make handoff-lpc5). open_items.rst keeps the items carried from releases 1.2 to
-1.4 that fail no check.
+make handoff-lpc5). lpc5_spares.png shows the islands of release 1.6, and
+lpc5_eco1_cells.png the three spares that ECO lpc5_eco1 takes and its six
+signal nets (scripts/spare_image.tcl, make handoff). open_items.rst keeps the
+items carried from releases 1.2 to 1.5 that fail no check.
 

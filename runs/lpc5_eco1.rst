@@ -160,3 +160,62 @@ and on its routed netlist with the same six errors:
 
 and passes on the patched RTL and on ``lpc5_eco1``'s routed netlist (16 writes,
 10 refused, 12 of 12 lines equal to the model bit for bit).
+
+Sign-off
+========
+
+Both record runs ran in the working tree at commit 17cc7a8, with make
+signoff-LEVEL SIGNOFF_OPTIONS=--record (every project script behind the sign-off,
+all passing), and their figures went into runs/signoff.csv at 55fbc8e. The base
+first:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 523 s
+   PASS  slack        48 of 48 items passed, 595 s
+   PASS  drc          3 of 3 items passed, 1808 s
+   SIGNOFF PASS lpc5: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+then the ECO, with the base's DEF as the frozen start:
+
+.. code-block:: text
+
+   PASS  frozen       8 of 8 items passed, 468 s
+   PASS  goals        7 of 7 items passed, 0 s
+           nets_rerouted 9 (at most 40), cells_added, cells_removed, cells_resized, cells_moved 0 (at most 0)
+   PASS  electrical   19 of 19 items passed
+   PASS  lvs          11 of 11 items passed, 1100 s
+   SIGNOFF PASS lpc5_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+
+.. list-table:: Base and ECO at sign-off
+   :header-rows: 1
+
+   * - Figure
+     - ``lpc5`` (release 1.6 base)
+     - ``lpc5_eco1``
+   * - clk_core setup slack at ss, func
+     - +1.399 ns
+     - +1.399 ns
+   * - worst hold slack (ff, func)
+     - +0.074 ns
+     - +0.074 ns
+   * - clk_core insertion and skew at ss (make clock-trees)
+     - 3.405 ns, 0.374 ns
+     - 3.403 ns, 0.372 ns
+   * - workload power at tt
+     - 145.96 mW
+     - 145.96 mW
+   * - drop vccd1, vssd1
+     - 1.144%, 0.951%
+     - 1.144%, 0.951%
+   * - standard cells after synthesis
+     - 42,585
+     - 42,152 (patched RTL, the equivalence reference)
+   * - DRC, LVS, router violations
+     - 0, clean, 0
+     - 0, clean, 0
+
+A first pair of these runs was killed for memory in its DRC step, with a CI
+run of the landing checks going beside the two sign-offs (three python3
+processes of 11 to 12 GB each in the kernel's log). The pair was run again
+alone.

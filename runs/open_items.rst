@@ -35,3 +35,30 @@ None of them fails a check. The README lists the targets that are missed.
   chip-level route onto the pins was tried.
 * The sign-off's rtl check leaves 641 (``lpc``) and 654 (``lpc100``) multiplier compare
   points to random cycles, and the routed netlist proof covers them.
+
+Carried from release 1.5
+========================
+
+* ``lpc5``'s clk_core tree needs three settings of its own (root gate at the centre of
+  its sinks, slew aim 0.15 ns, size 16 on clock nets over 400 um). The builder's
+  estimates missed the extracted insertion by 0.25 to 0.5 ns in every run.
+* Closed in release 1.6: the unit bench of the clock gates names its last bank and
+  macro from BANKS and COEF_RAMS, and the answer to a write to a missing macro is
+  stated per level in doc/interface.rst (the plan's "macro count field" of
+  REG_COEF_INDEX does not exist: bits 9:8 select the macro and read back as written).
+
+Noticed in release 1.6
+======================
+
+* The ECO's route holds clock nets as special wiring with their shapes, not their
+  non-default spacing rule, so a new route may pass a clock trunk at the ordinary
+  spacing. The router reported no violation, and no new net passes a clock trunk
+  in ``lpc5_eco1``; it was not checked further.
+* The ECO's picks are the free spare nearest to a point by island cell, not by the
+  nets' routed length; the longest new net (eco1_macro_present) runs 160 um.
+* The flow writes a dont_touch flag on the spares into the database, which the DEF
+  does not carry. An ECO that starts from the .odb must clear it before connecting.
+* The refusal bench runs one seed and does not meet a refused write with lines in
+  flight, STOP or a reset.
+* A stage that reads a THREADS-dependent setting (synthesis) is redone when THREADS
+  changes, and two makes on one level at once raced on build/lpc5/synth once.
