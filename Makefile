@@ -698,10 +698,11 @@ grade-signoff: handoff check-floorplan
 
 # A level already released must rebuild its released layout: its final DEF is
 # compared with the released one's sha256. lpc100's DEF is compared at the start
-# of its ECO.
+# of its ECO, and lpc5's both there and here, since release 1.6 took it as a base.
 lpc_RELEASED := released/lpc_release_1_4.sha256
 lpc100_eco1_RELEASED := released/lpc100_eco1_release_1_4.sha256
 lpc5_RELEASED := released/lpc5_release_1_6.sha256
+lpc5_eco1_RELEASED := released/lpc5_eco1_release_1_6.sha256
 
 check-released: $(FINAL)/lpc.gds
 	@if [ -z "$($(GRADE)_RELEASED)" ]; then echo "released: $(GRADE) has no released layout to match"; \
