@@ -356,6 +356,22 @@ reports and the changes that followed.
      -
      - 0
      - 0.658
+   * - release_1_6.rst, ``lpc``, ``lpc100``, ``lpc100_eco1`` (fresh clone of 55fbc8e)
+     - SIGNOFF PASS each, every script; ``lpc`` and ``lpc100_eco1`` at the release bars
+     - as release 1.4
+     - 0
+     - as release 1.4
+     -
+     - 0
+     - as release 1.4
+   * - release_1_6.rst, ``lpc5``, ``lpc5_eco1`` (fresh clone of 55fbc8e)
+     - SIGNOFF PASS each, every script; ``lpc5_eco1`` at the release bars
+     - +1.399
+     - 0
+     - +0.074
+     -
+     - 0
+     - 0.658
 
 The first sign-off ran on the layout of an earlier flow state, before the final
 hold and tree settings of layout_first.rst. signoff_second.rst is the run on the
