@@ -107,7 +107,7 @@ Ports
    * - reg_error
      - out
      - clk_reg
-     - the access was refused, with reg_ack
+     - the access was refused, with reg_ack, else 0
    * - reg_rdata[31:0]
      - out
      - clk_reg
@@ -210,8 +210,10 @@ A request is one clk_reg cycle with reg_req high. The answer is one cycle with
 reg_ack high, one cycle after the request for reg-domain registers, and within 12
 cycles for core registers. The processor waits for reg_ack before it sends the next
 request. A request sent before that is ignored, gets no answer and sets
-STATUS.OVERRUN. An address not in the map ends with reg_error and has no effect.
-Writes to read-only registers, and reads of COEF_DATA, also end with reg_error.
+STATUS.OVERRUN. A request in the cycle of reg_ack is an overrun. A register in the
+reg domain takes a write at the clk_reg edge that samples the request. An address
+not in the map ends with reg_error and has no effect. Writes to read-only registers,
+and reads of COEF_DATA, also end with reg_error.
 
 A core access is a write of COEF_DATA or a read of a core register. It ends at once
 with reg_error and without effect while CONTROL.STOP is 1, STATUS.STOPPED is 1,
@@ -261,7 +263,9 @@ Registers
      - 0
      - bit 0 STOPPED, bit 1 CORE_RESET, bit 2 PIX_RESET, bit 3 IFM_RESET,
        bit 4 XFER_RESET, bit 5 SETTINGS_BUSY, bit 6 OVERRUN (sticky, write 1 to
-       clear)
+       clear). PIX_RESET, IFM_RESET and XFER_RESET each read 1 from at most two
+       clk_reg cycles after the domain's reset starts until two clk_reg cycles
+       after its synchronizer releases.
    * - 0x04
      - LINE_PIXELS
      - RW
@@ -291,25 +295,25 @@ Registers
      - RW
      - reg
      - 0x100000
-     - position gain, s24, scale 2^-23
+     - position gain, s24 in bits 23:0, scale 2^-23
    * - 0x09
      - GAIN_V
      - RW
      - reg
      - 0
-     - velocity gain, s24, scale 2^-7
+     - velocity gain, s24 in bits 23:0, scale 2^-7
    * - 0x0A
      - GAIN_D
      - RW
      - reg
      - 0
-     - delay gain, s24, scale 2^-23
+     - delay gain, s24 in bits 23:0, scale 2^-23
    * - 0x0B
      - GAIN_PITCH
      - RW
      - reg
      - 0
-     - pitch gain, s24, scale 2^-23
+     - pitch gain, s24 in bits 23:0, scale 2^-23
    * - 0x0C
      - X_ORIGIN
      - RW
@@ -347,7 +351,8 @@ Registers
      - R
      - core
      - 0
-     - output lines finished since the core reset
+     - output lines finished since the core reset. A line counts when its last
+       pixel enters the output FIFO.
    * - 0x21
      - LINES_FLAGGED
      - R
@@ -365,7 +370,8 @@ Registers
      - R
      - core
      - 0
-     - bits 11:0 index of the last finished output line, bit 12 its flag
+     - bits 11:0 index of the last finished output line (counted as for
+       LINES_DONE), bit 12 its flag
 
 Fields not listed read as 0 and ignore writes. The port does not check a written
 value against its stated range, and a value outside the range gives undefined
@@ -526,6 +532,9 @@ Where accesses meet
      - the stop request is sent after the set's acknowledge
    * - a core reset (pin or soft) while a core access is outstanding
      - the access ends with reg_error
+   * - a core reset (pin or soft) while STOP is 1
+     - the core stops again after the reset (STATUS.STOPPED returns to 1), and
+       STOP = 0 restarts it
    * - STOP = 0 and STOP = 1 written before the core has answered
      - the last value wins; STATUS.STOPPED follows the core
    * - two requests without waiting for reg_ack
@@ -535,9 +544,9 @@ Where accesses meet
 Resets
 ======
 
-The specification gives the effect of each domain's reset. This section states
-what that means at the pins in a few cases that tests need, and which outcomes
-it leaves open.
+The specification gives the effect of each domain's reset and when a reset
+ends (section Resets). This section states what that means at the pins in a few
+cases that tests need, and which outcomes it leaves open.
 
 The pass-through keeps passing data during an xfer reset, so xfer_out_data is
 the input of two clk_xfer cycles earlier in every cycle. xfer_out_ctrl reads 0

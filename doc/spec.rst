@@ -184,13 +184,13 @@ Geometry changes only while RUN is 0 and no frame is in flight, so the pixel sid
 reads LINE_PIXELS and FRAME_LINES as static settings.
 
 LINE_PIXELS is even and lies in 128 .. 1,024. FRAME_LINES lies in 4 .. 4,095.
-Consecutive line starts are at least LINE_PIXELS pixels apart. The filter needs up
-to 64 core cycles after each line start, which is 776 ns on ``lpc`` and 640 ns on
-``lpc100``, so two line starts must be at least that far apart. This is also the
-shortest scan flyback that the filter allows, counted from the last line start of
-one scan to the frame start of the next. The lower bound on the line length keeps
-every source above it. A line lasts at least 128 clk_pix cycles, which is 1.94 us
-at 66 MHz, or 160 core cycles on ``lpc`` and 194 on ``lpc100``.
+Consecutive line starts are at least LINE_PIXELS clk_pix cycles apart. The filter
+needs up to 64 core cycles after each line start, which is 776 ns on ``lpc`` and 640
+ns on ``lpc100``, so two line starts must be at least that far apart. This is also
+the shortest scan flyback that the filter allows, counted from the last line start
+of one scan to the frame start of the next. The lower bound on the line length keeps
+every source above it. A line lasts at least 128 clk_pix cycles, which is 1.94 us at
+66 MHz, or 160 core cycles on ``lpc`` and 194 on ``lpc100``.
 
 
 Line banks and the line store
@@ -481,9 +481,10 @@ Throughput
 The predictor issues one pixel per cycle while it holds credits. A line costs the
 column buffer's prefill plus the pipeline depth, about 30 cycles, and the next
 line's prefill overlaps the previous line's tail. A 1,024-pixel line therefore takes
-about 1,060 cycles with out_ready high, against the limit of 1,100. The limit is the
-same count of core cycles on both grades, so a line may take up to 13.33 us on
-``lpc`` and 11.00 us on ``lpc100``.
+about 1,060 cycles with out_ready high, against the limit of 1,100. Each cycle with
+out_ready low adds one cycle to the limit. The limit is the same count of core
+cycles on both grades, so a line may take up to 13.33 us on ``lpc`` and 11.00 us on
+``lpc100``.
 
 The line time is measured from the later of two cycles, the previous output line's
 last pixel on the east port and the cycle at which the last input pixel that the
@@ -491,8 +492,8 @@ line needs is written to its bank, to its own last pixel on the east port. The
 testbench computes the second cycle from its own edges: a pixel that is sampled at
 the pins on clk_pix edge E is written to its bank INTAKE_LATENCY core edges after
 the first free core edge that follows source edge E + 1, with the core running.
-INTAKE_LATENCY is a constant of the package. A line's last needed input is its last
-input line's last pixel, or the frame end.
+INTAKE_LATENCY is 5. A line's last needed input is its last input line's last
+pixel, or the frame end.
 
 The workload run measures 1,044 cycles on both grades, and one more on ``lpc5``
 (section The 5-tap derivative).
@@ -536,12 +537,14 @@ accesses. The stop request goes to the core only when no reg-to-core handshake i
 open (no core access and no settings set in flight), so a request is never sent to
 a stopped core and no late acknowledge can complete a later access.
 
-In the core, lpc_core_stop tells the predictor to start no further output line.
-When the line in progress has issued its last pixel, and that pixel and the pipeline
+In the core, lpc_core_stop tells the predictor to start no further output line. When
+the line in progress has issued its last pixel, and that pixel and the pipeline
 behind it have reached the output FIFO, the root gate closes and the stopped level
-returns to the reg domain, where it sets STATUS.STOPPED. Back-pressure on the east
-port can delay the acknowledge, because the line must finish. The east port keeps
-running on the free clock throughout.
+returns to the reg domain, where it sets STATUS.STOPPED. Once STATUS.STOPPED reads
+1, at most 17 pixels still leave the east port (16 in the output FIFO and one on the
+port), and no line starts. Back-pressure on the east port can delay the acknowledge,
+because the line must finish. The east port keeps running on the free clock
+throughout.
 
 While the core is stopped, the pixel FIFO fills and then drops pixels, and the
 lines concerned are damaged or missing. Line starts, interferometer samples and the
@@ -554,11 +557,13 @@ STATUS.STOPPED has returned to 0.
 Resets
 ======
 
-Every domain has its own active-low reset pin. The reset is asserted
-asynchronously and released through the domain's lpc_reset_sync, in two stages of
-the domain's own clock. The register port adds a soft reset for the core, pix, ifm
-and xfer domains (SOFT_RESET), which acts at the synchronizer's input exactly like
-the pin. No flop is cleared or released by another domain's reset.
+Every domain has its own active-low reset pin. The reset is asserted asynchronously
+and released through the domain's lpc_reset_sync, in two stages of the domain's own
+clock. The register port adds a soft reset for the core, pix, ifm and xfer domains
+(SOFT_RESET), which acts at the synchronizer's input exactly like the pin. No flop
+is cleared or released by another domain's reset. A reset ends at the second rising
+edge of the domain's clock after the pin rises or the soft bit clears, and a
+transfer offered at those two edges may be lost.
 
 Control flops and all state that carries from one line to the next have the reset.
 Pipeline data and storage that is always written before it is read have none.
@@ -603,10 +608,13 @@ ignores those changes while the level is high.
        acknowledge has arrived and been withdrawn, the pixel side writes from
        slot 0 with its view of the read pointer held at 0, so at most 16 entries,
        and the core reads none of them while it sees the level. A frame start
-       offered in the first cycle after the reset is therefore taken. The core
-       side of this exchange runs on the free clock, so it completes while the
-       core is stopped. The core treats the line in progress as cut, so it is
-       damaged, and the frame's later lines as missing. A second line start while
+       offered in the first cycle after the reset is therefore taken. Only the
+       pointer synchronizers run on the free clock. The FIFO's read side (the
+       held read, its acknowledge and the read pointer) runs on the gated
+       clk_core, so while the core is stopped the acknowledge waits for the
+       restart, and the pixel side writes up to 16 entries from slot 0 and then
+       drops pixels, as during any stop. The core treats the line in progress
+       as cut, so it is damaged, and the frame's later lines as missing. A second line start while
        the exchange is still open is lost.
    * - ifm
      - The sample side returns to reset, its FIFO is realigned in the same way,
