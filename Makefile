@@ -6,7 +6,6 @@
 # ones standing, which make has already taken for present.
 
 include tools/tools.mk
-include eco/eco.mk
 include flow/grades.mk
 export GRADE
 
@@ -54,19 +53,18 @@ PLACE_SCRIPTS := flow/config.mk flow/scan_cells.tcl flow/scan_stitch.tcl flow/pl
 .PHONY: all constraints check-constraints-made synth unit-cells floorplan gplace place ci-flow check-floorplan check-constraints early timing clean FORCE \
 	function equivalence test signoff release cts grt route final views views-check clock-trees routed-timing handoff \
 	power-sources check-power-sources check-supply-pins check-hold-exceptions power-breakdown \
-	grade-test grade-signoff grade-release check-footprint grade-bench id-bench eco-test check-released unit-benches \
+	grade-test grade-signoff grade-release check-footprint grade-bench id-bench check-released unit-benches \
 	refusal-bench check-spares
 all: place handoff
 
 # A target followed by a grade's name runs for that grade alone: make place-lpc100,
-# make signoff-lpc100. make signoff, make release and make test run every grade
-# and ECO.
-RUN_GRADES ?= $(GRADES) $(ECOS)
+# make signoff-lpc100. make signoff, make release and make test run every grade.
+RUN_GRADES ?= $(GRADES)
 define grade_target
 %-$(1):
 	$$(MAKE) --no-print-directory GRADE=$(1) RUN_GRADES=$(1) $$*
 endef
-$(foreach grade,$(GRADES) $(ECOS),$(eval $(call grade_target,$(grade))))
+$(foreach grade,$(GRADES),$(eval $(call grade_target,$(grade))))
 
 # The grade's settings that a stage reads, in a file of the stage's own that is
 # rewritten only when they change, so that a new setting redoes that stage of
@@ -166,8 +164,6 @@ unit-cells: $(SRAM_LIBS)
 
 FINAL := $(BUILD)/final
 
-ifeq ($(filter $(GRADE),$(ECOS)),)
-
 # Floorplan: netlist into the database, outline, macros, pins, scan flops,
 # taps and grid
 $(STAMPS)/floorplan.sha: $(NETLIST) $(FUNC_SDC) $(FLOORPLAN_SCRIPTS) $(SRAM_LEF_COPIES) tools/tools.mk \
@@ -262,126 +258,26 @@ $(FINAL)/lpc.gds: $(STAMPS)/final.sha
 
 final: $(FINAL)/lpc.gds
 
-else
-
-# A functional ECO (eco/eco.mk) on the final DEF of its base grade. The base is
-# built first, and the ECO stops unless its DEF is the released one.
-ECO_BASE := $($(GRADE)_BASE)
-START_DEF ?= build/$(ECO_BASE)/final/lpc.def
-ECO_WORK := $(BUILD)/eco
-ECO_LEFS := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF_COPIES)
-
-# Patched copies of the RTL files that the ECO's patch touches
-ifneq ($($(GRADE)_PATCH),)
-build/$(GRADE)/rtl/%: rtl/% $($(GRADE)_PATCH)
-	@mkdir -p $(@D)
-	patch --silent --forward --no-backup-if-mismatch --fuzz=0 -o "$$(realpath -m $@)" $< $($(GRADE)_PATCH)
-endif
-
-$(STAMPS)/start.sha: FORCE
-	$(MAKE) --no-print-directory GRADE=$(ECO_BASE) RUN_GRADES=$(ECO_BASE) final
-	@mkdir -p $(@D)
-	@echo "$$(sha256sum < $(START_DEF) | cut -d' ' -f1)" > $@.new
-	@if ! cmp -s $@.new $($(GRADE)_START_SHA256); then \
-		echo "ECO: $(START_DEF) has sha256 $$(cat $@.new), not the released $$(cat $($(GRADE)_START_SHA256)); stopping"; \
-		rm -f $@.new; exit 1; fi
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-ifeq ($($(GRADE)_METAL),)
-
-$(STAMPS)/eco.sha: $(STAMPS)/start.sha $(NETLIST) eco/cone_patch.py eco/route.tcl eco/start_netlist.tcl \
-		flow/global_route.tcl flow/tie_padding.tcl $(SRAM_LEF_COPIES) $(FUNC_SDC) $(STREAM_TECH) tools/tools.mk \
-		$(STAMPS)/tools.txt FORCE
-	$(stamp)
-
-$(FINAL)/lpc.gds: $(STAMPS)/eco.sha
-	rm -rf $(ECO_WORK) $(FINAL) $(RESULTS) $(LOGS)
-	mkdir -p $(ECO_WORK) $(RESULTS) $(LOGS) $(FINAL)
-	LPC_LEFS="$(ECO_LEFS)" LPC_DEF=$(START_DEF) LPC_NETLIST=$(ECO_WORK)/start.v \
-		$(PNR) eco/start_netlist.tcl > $(ECO_WORK)/start_netlist.log 2>&1
-	$(PYTHON) eco/cone_patch.py --liberty $(SLOW_LIB) --start $(ECO_WORK)/start.v --new $(NETLIST) \
-		--def $(START_DEF) --lef $(CELL_LEF) --prefix $($(GRADE)_PREFIX) --hold scan_en scan_mode \
-		--expect $(foreach register,$($(GRADE)_REGISTERS),'$(register)') \
-		--tcl $(ECO_WORK)/edits.tcl --report $(ECO_WORK)/patch.rpt
-	LPC_LEFS="$(ECO_LEFS)" LPC_LIBS="$(SLOW_LIB) $(SRAM_LIBS)" LPC_START_DEF=$(START_DEF) LPC_SDC=$(FUNC_SDC) \
-		LPC_EDITS=$(ECO_WORK)/edits.tcl LPC_FLOW=$(abspath flow) LPC_PREFIX=$($(GRADE)_PREFIX) LPC_OUT=$(ECO_WORK) \
-		LPC_THREADS=$(THREADS) $(PNR) eco/route.tcl 2>&1 | tee $(ECO_WORK)/route.log | grep '^ECO' 
-	cp $(ECO_WORK)/lpc.def $(RESULTS)/6_final.def
-	$(ORFS) GRADE=$(ECO_BASE) do-gds KLAYOUT_TECH_FILE=$(abspath $(STREAM_TECH))
-	cp $(ECO_WORK)/lpc.def $(ECO_WORK)/lpc.odb $(ECO_WORK)/lpc.v $(FINAL)/
-	cp build/$(ECO_BASE)/xfer_pin_order.txt $(BUILD)/xfer_pin_order.txt
-	$(PYTHON_EXE) flow/stream_finish.py $(RESULTS)/6_final.gds $@
-
-else
-
-# A metal-only ECO. The registers whose next state changes are found by proof
-# and must be the expected ones. The edits connect spare cells, the touched nets
-# are routed in a session of their own in which every other net is held, their
-# wiring is spliced into the base, and every other net's wiring, every cell and
-# the fill are compared with the base.
-METAL_ECO_SCRIPTS := eco/$(GRADE)_edits.tcl eco/$(GRADE)_registers.txt eco/metal_route.tcl eco/splice_wires.py \
-	eco/compare_wires.py scripts/net_slew.tcl tools/changed_registers.sh tools/equivalence.sh
-
-$(STAMPS)/eco.sha: $(STAMPS)/start.sha $(NETLIST) $(METAL_ECO_SCRIPTS) $($(ECO_BASE)_DESIGN) $(SRAM_LEF_COPIES) \
-		$(STREAM_TECH) tools/tools.mk $(STAMPS)/tools.txt FORCE
-	$(stamp)
-
-$(FINAL)/lpc.gds: $(STAMPS)/eco.sha
-	rm -rf $(ECO_WORK) $(FINAL) $(RESULTS) $(LOGS)
-	mkdir -p $(ECO_WORK) $(RESULTS) $(LOGS) $(FINAL)
-	tools/changed_registers.sh build/$(ECO_BASE)/final/lpc.odb build/$(ECO_BASE)/synth $(ECO_WORK)/registers \
-		$(DESIGN) eco/$(GRADE)_registers.txt 2>&1 | tee $(ECO_WORK)/registers.log | grep '^changed registers'
-	LPC_STEP=patch LPC_LEFS="$(ECO_LEFS)" LPC_START_DEF=$(START_DEF) LPC_EDITS=eco/$(GRADE)_edits.tcl \
-		LPC_OUT=$(ECO_WORK) $(PNR) eco/metal_route.tcl 2>&1 | tee $(ECO_WORK)/patch.log | grep '^ECO'
-	LPC_STEP=route LPC_LEFS="$(ECO_LEFS)" LPC_OUT=$(ECO_WORK) LPC_ROUTE_OPTIONS="$(ECO_ROUTE_OPTIONS)" \
-		$(PNR) eco/metal_route.tcl 2>&1 | tee $(ECO_WORK)/route.log | grep '^ECO'
-	$(PYTHON) eco/splice_wires.py --patched $(ECO_WORK)/patched.def --routed $(ECO_WORK)/scratch.def \
-		--nets $(ECO_WORK)/routed_nets.txt --lef $(TECH_LEF) --out $(ECO_WORK)/lpc.def
-	$(PYTHON) eco/compare_wires.py --base $(START_DEF) --final $(ECO_WORK)/lpc.def --nets $(ECO_WORK)/routed_nets.txt \
-		2>&1 | tee $(ECO_WORK)/compare.log
-	LPC_STEP=check LPC_LEFS="$(ECO_LEFS)" LPC_OUT=$(ECO_WORK) $(PNR) eco/metal_route.tcl 2>&1 \
-		| tee $(ECO_WORK)/check.log | grep '^ECO'
-	LPC_ODB=$(ECO_WORK)/lpc.odb LPC_LIBS="$(SLOW_LIB) $(SRAM_LIBS)" LPC_RCX=$(RCX_RULES_DIR)/rules.openrcx.sky130A.max.calibre \
-		LPC_SDC=$(FUNC_SDC) LPC_NETS="$$(sed 's/\\//g' $(ECO_WORK)/routed_nets.txt | tr '\n' ' ')" LPC_LIMIT=0.5 \
-		LPC_REPORT=$(ECO_WORK)/net_slew.rpt $(PNR) scripts/net_slew.tcl > $(ECO_WORK)/net_slew.log 2>&1 \
-		|| { cat $(ECO_WORK)/net_slew.rpt; exit 1; }
-	cat $(ECO_WORK)/net_slew.rpt
-	cp $(ECO_WORK)/lpc.def $(RESULTS)/6_final.def
-	$(ORFS) GRADE=$(ECO_BASE) do-gds KLAYOUT_TECH_FILE=$(abspath $(STREAM_TECH))
-	cp $(ECO_WORK)/lpc.def $(ECO_WORK)/lpc.odb $(ECO_WORK)/lpc.v $(FINAL)/
-	cp build/$(ECO_BASE)/xfer_pin_order.txt $(BUILD)/xfer_pin_order.txt
-	$(PYTHON_EXE) flow/stream_finish.py $(RESULTS)/6_final.gds $@
-
-endif
-
-final: $(FINAL)/lpc.gds
-
-endif
-
 # Checks on the placed design: floorplan and scan targets, and each mode's
 # constraints read strictly. Keep-outs are judged on the legal placement, which
 # costs the CI seconds beyond global placement.
-# An ECO keeps its base grade's floorplan and placement, which its frozen check
-# holds, so the floorplan check reads the base's placed design.
-PLACED_LEVEL := $(if $(filter $(GRADE),$(ECOS)),$($(GRADE)_BASE),$(GRADE))
-PLACED_BASE := build/$(PLACED_LEVEL)/orfs/results/sky130hd/lpc/base
-PLACED_DB := $(if $(filter $(GRADE),$(ECOS)),$(FINAL)/lpc.gds,$(RESULTS)/3_place.odb)
-PLACED_DEF := $(PLACED_BASE)/3_place.def
+PLACED_DB := $(RESULTS)/3_place.odb
+PLACED_DEF := $(RESULTS)/3_place.def
 
 check-floorplan: $(PLACED_DB)
-	LPC_DEF=$(PLACED_DEF) LPC_CONFIG=flow/config.mk GRADE=$(PLACED_LEVEL) $(PNR) scripts/check_floorplan.tcl 2>&1 \
+	LPC_DEF=$(PLACED_DEF) LPC_CONFIG=flow/config.mk GRADE=$(GRADE) $(PNR) scripts/check_floorplan.tcl 2>&1 \
 		| tee $(BUILD)/check_floorplan.log
 
 # Spare-cell islands of a level that sets their pitch, on its final layout, since
 # they join behind the clock trees. The check must also fail on a copy with one
 # cell slid against a tie.
-SPARE_DEF := build/$(PLACED_LEVEL)/final/lpc.def
+SPARE_DEF := $(FINAL)/lpc.def
 
 check-spares: $(FINAL)/lpc.gds scripts/check_spares.tcl scripts/check_setup.tcl scripts/spare_reach.py
-	LPC_DEF=$(SPARE_DEF) LPC_CONFIG=flow/config.mk GRADE=$(PLACED_LEVEL) $(PNR) scripts/check_spares.tcl 2>&1 \
+	LPC_DEF=$(SPARE_DEF) LPC_CONFIG=flow/config.mk GRADE=$(GRADE) $(PNR) scripts/check_spares.tcl 2>&1 \
 		| tee $(BUILD)/check_spares.log | grep -E '^(FAULT|Spare)'
 	LPC_DEF=$(SPARE_DEF) LPC_OUT=$(BUILD)/spare_tie_gap.def $(PNR) tests/cases/spare_tie_gap.tcl > $(BUILD)/spare_tie_gap.log 2>&1
-	if LPC_DEF=$(BUILD)/spare_tie_gap.def LPC_CONFIG=flow/config.mk GRADE=$(PLACED_LEVEL) $(PNR) scripts/check_spares.tcl \
+	if LPC_DEF=$(BUILD)/spare_tie_gap.def LPC_CONFIG=flow/config.mk GRADE=$(GRADE) $(PNR) scripts/check_spares.tcl \
 		> $(BUILD)/check_spares_gap.log 2>&1; then echo "spares: the check passed a tie without its gap"; exit 1; fi
 	grep '^FAULT' $(BUILD)/check_spares_gap.log
 
@@ -404,17 +300,14 @@ function:
 equivalence: $(RESULTS)/3_place.odb $(NETLIST)
 	tools/equivalence.sh $(RESULTS)/3_place.odb $(BUILD)/synth $(BUILD)/equivalence $(DESIGN)
 
-# Landing checks, called by .ci/run: the flow of every level through placement,
-# and the bench and the ID bench on each ECO's RTL. The levels run side by side,
-# each into a log of its own, which is shown once all have ended.
+# Landing checks, called by .ci/run: the bench and the flow of every level through
+# placement. The levels run side by side, each into a log of its own, which is
+# shown once all have ended.
 test: check-constraints-made
 	@mkdir -p build
 	jobs=""; \
 	for grade in $(filter $(GRADES),$(RUN_GRADES)); do \
 		$(MAKE) --no-print-directory GRADE=$$grade grade-test > build/test_$$grade.log 2>&1 & jobs="$$jobs $$grade:$$!"; \
-	done; \
-	for eco in $(filter $(ECOS),$(RUN_GRADES)); do \
-		$(MAKE) --no-print-directory GRADE=$$eco eco-test > build/test_$$eco.log 2>&1 & jobs="$$jobs $$eco:$$!"; \
 	done; \
 	status=0; verdicts=""; \
 	for job in $$jobs; do \
@@ -424,22 +317,18 @@ test: check-constraints-made
 	echo -e "$$verdicts"; \
 	exit $$status
 
-GRADE_BENCH := $(if $(filter lpc100 lpc100_eco1,$(GRADE)),grade-bench)
+GRADE_BENCH := $(if $(filter lpc100,$(GRADE)),grade-bench)
 
 # The ID bench compares ID with the level's code from the bench defines of its
-# design description. lpc100 of release 1.3 reads lpc's code, which its ECO
-# corrects.
-ID_BENCH := $(if $(filter lpc lpc5 $(ECOS),$(GRADE)),id-bench)
+# design description.
+ID_BENCH := id-bench
 
 id-bench: $(RTL)
 	tools/id_bench.sh $(DESIGN) $(BUILD)/id_bench
 
-eco-test: $(RTL)
-	$(MAKE) --no-print-directory function FUNCTION_CHECKS=lock,design,bench
-	$(MAKE) --no-print-directory id-bench $(GRADE_BENCH) $(REFUSAL_BENCH)
-
-# The directed bench of lpc5_eco1's fix, on the patched RTL
-REFUSAL_BENCH := $(if $(filter lpc5_eco1,$(GRADE)),refusal-bench)
+# The directed bench of coefficient writes to a missing macro, on the level that
+# refuses them
+REFUSAL_BENCH := $(if $(filter lpc5,$(GRADE)),refusal-bench)
 
 refusal-bench: $(RTL)
 	tools/refusal_bench.sh $(DESIGN) $(BUILD)/refusal_bench
@@ -603,26 +492,18 @@ runs/$(GRADE)_congestion.png: $(RESULTS)/4_cts.odb flow/congestion_image.tcl flo
 	LPC_DEF=$(RESULTS)/4_cts.def LPC_IMAGE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
 		timeout 600 openroad -exit -no_init -threads $(THREADS) flow/congestion_image.tcl
 
-# The spare islands of a level that has them, and a metal-only ECO's spares and
-# nets in the part of the die that it touches
+# The spare islands of a level that has them
 runs/$(GRADE)_spares.png: $(FINAL)/lpc.gds scripts/spare_image.tcl
 	LPC_DEF=$(FINAL)/lpc.def LPC_IMAGE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
 		timeout 600 openroad -exit -no_init -threads $(THREADS) scripts/spare_image.tcl > $(BUILD)/spare_image.log 2>&1
 
-runs/$(GRADE)_cells.png: $(FINAL)/lpc.gds scripts/spare_image.tcl
-	LPC_DEF=$(FINAL)/lpc.def LPC_IMAGE=$(abspath $@) LPC_AREA="$($(GRADE)_PICTURE_AREA)" \
-		LPC_NETS="$$(sed 's/\\//g' $(ECO_WORK)/routed_nets.txt | grep -v '_tie_lo$$' | tr '\n' ' ')" QT_QPA_PLATFORM=offscreen \
-		timeout 600 openroad -exit -no_init -threads $(THREADS) scripts/spare_image.tcl > $(BUILD)/cells_image.log 2>&1
-
 handoff: views views-check clock-trees routed-timing timing-record runs/$(GRADE)_routed.png \
-	runs/$(GRADE)_edge.png $(if $(filter $(GRADE),$(ECOS)),,runs/$(GRADE)_congestion.png) \
-	$(if $($(GRADE)_SPARE_PITCH),runs/$(GRADE)_spares.png) $(if $($(GRADE)_METAL),runs/$(GRADE)_cells.png)
+	runs/$(GRADE)_edge.png runs/$(GRADE)_congestion.png $(if $($(GRADE)_SPARE_PITCH),runs/$(GRADE)_spares.png)
 
 # Feed points of the sign-off's drop analysis, at the supply pins' ends on the
 # die edges. The committed list must equal the one generated from the layout.
-# lpc's outline and supply pins serve lpc100 and its ECO; lpc5 and its ECO have
-# their own.
-SOURCES := signoff/$(if $(filter lpc5,$(PLACED_LEVEL)),lpc5,lpc)_sources.toml
+# lpc's outline and supply pins serve lpc100; lpc5 has its own.
+SOURCES := signoff/$(if $(filter lpc5,$(GRADE)),lpc5,lpc)_sources.toml
 
 power-sources: $(FINAL)/lpc.gds scripts/power_sources.py
 	$(PYTHON) scripts/power_sources.py $(FINAL)/lpc.def $(SOURCES)
@@ -637,10 +518,9 @@ check-power-sources: $(FINAL)/lpc.gds scripts/power_sources.py
 check-supply-pins: $(HANDOFF)/lpc.lef scripts/check_supply_pins.py
 	$(PYTHON_EXE) scripts/check_supply_pins.py $(HANDOFF)/lpc.lef $(TECH_LEF)
 
-# lpc100 and its ECO drop into lpc's slot, and lpc5's ECO into lpc5's: their
-# abstract must give the reference's outline and every pin in the same place
-# with the same shapes, supply pins too.
-FOOTPRINT_REFERENCE := $(if $(filter lpc5,$(PLACED_LEVEL)),lpc5,lpc)
+# lpc100 drops into lpc's slot: its abstract must give lpc's outline and every
+# pin in the same place with the same shapes, supply pins too.
+FOOTPRINT_REFERENCE := $(if $(filter lpc5,$(GRADE)),lpc5,lpc)
 
 check-footprint: $(HANDOFF)/lpc.lef scripts/compare_footprints.py
 	if [ "$(GRADE)" = $(FOOTPRINT_REFERENCE) ]; then echo "footprint: $(GRADE) is the reference of its outline"; \
@@ -692,17 +572,13 @@ grade-signoff: handoff check-floorplan
 	$(if $(ID_BENCH),tools/id_bench.sh $(DESIGN) $(BUILD)/id_bench || status=1;) \
 	$(if $(ID_BENCH),tools/id_bench.sh $(DESIGN) $(BUILD)/id_bench_netlist $(LAYOUT)/lpc.v || status=1;) \
 	$(if $(REFUSAL_BENCH),tools/refusal_bench.sh $(DESIGN) $(BUILD)/refusal_bench_netlist $(LAYOUT)/lpc.v || status=1;) \
-	$(if $($(GRADE)_METAL),tools/changed_registers.sh $(LAYOUT)/lpc.odb build/$(ECO_BASE)/synth $(BUILD)/equivalence_unpatched \
-		$($(ECO_BASE)_DESIGN) eco/$(GRADE)_registers.txt || status=1;) \
 	exit $$status
 
 # A level already released must rebuild its released layout: its final DEF is
-# compared with the released one's sha256. lpc100's DEF is compared at the start
-# of its ECO, and lpc5's both there and here, since release 1.6 took it as a base.
-lpc_RELEASED := released/lpc_release_1_4.sha256
-lpc100_eco1_RELEASED := released/lpc100_eco1_release_1_4.sha256
-lpc5_RELEASED := released/lpc5_release_1_6.sha256
-lpc5_eco1_RELEASED := released/lpc5_eco1_release_1_6.sha256
+# compared with the released one's sha256.
+lpc_RELEASED :=
+lpc100_RELEASED :=
+lpc5_RELEASED :=
 
 check-released: $(FINAL)/lpc.gds
 	@if [ -z "$($(GRADE)_RELEASED)" ]; then echo "released: $(GRADE) has no released layout to match"; \
@@ -710,18 +586,15 @@ check-released: $(FINAL)/lpc.gds
 		echo "released: $(FINAL)/lpc.def is the released layout ($($(GRADE)_RELEASED))"; \
 	else echo "released: FAIL, $(FINAL)/lpc.def has sha256 $$(sha256sum < $(FINAL)/lpc.def | cut -d' ' -f1), not $$(cat $($(GRADE)_RELEASED))"; exit 1; fi
 
-# The chains as the base grade's placement stitched them; an ECO adds no register
-STITCH_LOG := $(if $(filter $(GRADE),$(ECOS)),build/$($(GRADE)_BASE)/orfs/logs/sky130hd/lpc/base,$(LOGS))/3_3_place_gp.log
+# The chains as placement stitched them
+STITCH_LOG := $(LOGS)/3_3_place_gp.log
 
 # The sign-off at the release bars, on the layout that make signoff built.
 # Nothing may be pending, and only the top-level testbench counts for the
 # mutants.
-# A grade that an ECO has replaced is signed off at the normal bars only.
-RELEASE_GRADES = $(filter-out $(foreach eco,$(ECOS),$($(eco)_BASE)),$(RUN_GRADES))
-
 release:
 	status=0; \
-	for grade in $(RELEASE_GRADES); do \
+	for grade in $(RUN_GRADES); do \
 		$(MAKE) --no-print-directory GRADE=$$grade grade-release || status=1; \
 	done; \
 	exit $$status

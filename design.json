@@ -37,7 +37,7 @@
     "rtl/lpc_xfer_stage.sv"
   ],
   "inc": [],
-  "defines": ["LPC_TAPS=4", "LPC_ID_CODE=8'h01"],
+  "defines": ["LPC_TAPS=4", "LPC_ID_CODE=8'h01", "LPC_REFUSE_MISSING_MACRO=1'b0"],
   "clocks": [
     {
       "port": "clk_core",

@@ -1,3 +1,5 @@
+# The ECOs of releases 1.4 and 1.6, which build at commit ed339fc; the Makefile
+# no longer includes this file, since release 1.7 lays out every level anew.
 # Functional ECOs on a released layout. Each builds in build/NAME from the final
 # DEF of its base grade, which make rebuilds as released and which must match
 # the committed checksum. The RTL change is the ECO's own setting in its design

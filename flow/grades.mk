@@ -103,6 +103,6 @@ lpc5_ROUTE_REPAIR := failing
 # scripts/spare_reach.py derives from the slow Liberty and the wire capacitance.
 lpc5_SPARE_PITCH := 80
 
-ifeq ($(filter $(GRADE),$(GRADES) $(ECOS)),)
-$(error GRADE=$(GRADE) is none of $(GRADES) $(ECOS))
+ifeq ($(filter $(GRADE),$(GRADES)),)
+$(error GRADE=$(GRADE) is none of $(GRADES))
 endif

@@ -1,7 +1,8 @@
 package lpc_pkg;
 
   // sizing. Each level's design description sets the taps per direction
-  // (LPC_TAPS, 3 to 5) and the ID code (LPC_ID_CODE); neither has a default here.
+  // (LPC_TAPS, 3 to 5), the ID code (LPC_ID_CODE) and whether a coefficient write
+  // to a missing macro is refused (LPC_REFUSE_MISSING_MACRO); none has a default here.
   localparam int TAPS = `LPC_TAPS;
   localparam int BANKS = TAPS + 2;
   localparam int COEF_RAMS = (TAPS + 1) / 2;
@@ -73,6 +74,9 @@ package lpc_pkg;
   // 5 taps) and the clock grade in bits 3:0 (1 for 82.5 MHz, 2 for 100 MHz)
   localparam logic [7:0] ID_CODE = `LPC_ID_CODE;
   localparam logic [31:0] ID_VALUE = {24'h4c_5043, ID_CODE};
+
+  // coefficient writes to a macro that the level does not have
+  localparam bit REFUSE_MISSING_MACRO = `LPC_REFUSE_MISSING_MACRO;
 
   // settings as the core holds them
   typedef struct packed {

@@ -1,5 +1,6 @@
 # Machair-LPC corrector, 100 MHz grade (lpc100): the same RTL, outline, pins and
-# supply pins as lpc, with clk_core at 10.000 ns
+# supply pins as lpc, with clk_core at 10.000 ns and the grade code 0x02 in ID
+# bits 7:0
 include = ["signoff/lpc100.limits.toml", "signoff/lpc_block.toml", "signoff/lpc_sources.toml"]
 
 design = "design_lpc100.json"

@@ -1,5 +1,6 @@
 # Machair-LPC corrector, 100 MHz grade (lpc100) after ECO 1: the grade code 0x02
 # in ID bits 7:0, made on the release 1.3 layout of lpc100
+# Builds at commit ed339fc; release 1.7 lays out every level anew.
 include = ["signoff/lpc100.limits.toml", "signoff/lpc_block.toml", "signoff/lpc_sources.toml"]
 
 design = "design_lpc100_eco1.json"

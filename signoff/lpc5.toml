@@ -21,3 +21,10 @@ sdc = ["constraints/lpc_shift.sdc"]
 synth = "$synth/lpc.v"
 def = "$final/lpc.def"
 gds = "$final/lpc.gds"
+
+# Coefficient writes to each macro field, at the first and the last phase, with
+# RUN 0 and 1, then lines against the model
+[[extra_bench]]
+top = "lpc_refusal_tb"
+files = ["model/lpc_model_pkg.sv", "tb/lpc_tb_pkg.sv", "tb/eco/lpc_refusal_tb.sv"]
+plusargs = ["+seed=1"]

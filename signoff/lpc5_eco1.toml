@@ -1,6 +1,7 @@
 # Machair-LPC corrector, 5-tap derivative (lpc5) after ECO 1: a COEF_DATA write
 # to a coefficient macro that the level lacks ends with reg_error, made in metal
 # on the release 1.6 layout of lpc5
+# Builds at commit ed339fc; release 1.7 lays out every level anew.
 include = ["signoff/lpc5.limits.toml", "signoff/lpc_block.toml", "signoff/lpc5_sources.toml"]
 
 design = "design_lpc5_eco1.json"

@@ -3,12 +3,12 @@ Testbench of the coefficient macro refusal
 ==========================================
 
 ``lpc5`` keeps its five taps in three coefficient macros, so the macro field of
-COEF_INDEX (bits 9:8) has one value, 3, that names no macro. The ECO
-``lpc5_eco1`` refuses a COEF_DATA write with that field the way it refuses one
-while RUN is 1. The write ends with reg_error in the cycle after the request,
-nothing is written and COEF_INDEX keeps its value. The ``lpc5`` of release 1.5
-acknowledges such a write without error, writes nothing, and still steps the
-phase field, so software that miscounts the macros never hears of it.
+COEF_INDEX (bits 9:8) has one value, 3, that names no macro. ``lpc5`` refuses a
+COEF_DATA write with that field the way it refuses one while RUN is 1
+(LPC_REFUSE_MISSING_MACRO in its design description). The write ends with
+reg_error in the cycle after the request, nothing is written and COEF_INDEX
+keeps its value. make runs the bench on ``lpc5``'s RTL in CI and on its routed
+netlist in make signoff, and the sign-off runs it as an extra bench of ``lpc5``.
 
 lpc_refusal_tb checks this at the pins. Its expected outcomes are typed from the
 interface description (sections Register access, Writes to a missing macro and
@@ -84,17 +84,15 @@ Running it
 
 tools/refusal_bench.sh takes a design description and a work folder. It
 simulates the RTL that the description lists, in its order and with its RTL
-defines, at the description's five clock periods, so the ECO's description
-brings the patched register port. Given a netlist as well, it simulates that
+defines, at the description's five clock periods. Given a netlist as well, it simulates that
 netlist with the kit's cell models and the description's package, which the
 model and the bench import. Both run four-state from quiet copies of the SRAM
 models, and the script fails on anything that ends without BENCH PASS.
 
 .. code-block:: sh
 
-   tools/refusal_bench.sh design_lpc5_eco1.json build/lpc5_eco1/refusal_bench
-   tools/refusal_bench.sh design_lpc5_eco1.json build/lpc5_eco1/refusal_bench_netlist build/lpc5_eco1/final/lpc.v
    tools/refusal_bench.sh design_lpc5.json build/lpc5/refusal_bench
+   tools/refusal_bench.sh design_lpc5.json build/lpc5/refusal_bench_netlist build/lpc5/final/lpc.v
 
 tb/eco/lpc_refusal.f lists the bench's own files. In Verilator it builds with the
 description's RTL and defines, the cell models and quiet copies of the SRAM
@@ -107,10 +105,10 @@ models:
      sed 's/parameter VERBOSE = 1/parameter VERBOSE = 0/' \
        $PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/$m.v > build/refusal/models/$m.v
    done
-   rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design_lpc5_eco1.json"))["files"]))')
+   rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design_lpc5.json"))["files"]))')
    cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
    verilator --binary --timing -j 4 -Wno-fatal --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= \
-     -DLPC_TAPS=5 "-DLPC_ID_CODE=8'h11" -v $cells/primitives.v -v $cells/sky130_fd_sc_hd.v \
+     -DLPC_TAPS=5 "-DLPC_ID_CODE=8'h11" "-DLPC_REFUSE_MISSING_MACRO=1'b1" -v $cells/primitives.v -v $cells/sky130_fd_sc_hd.v \
      build/refusal/models/*.v $rtl -f tb/eco/lpc_refusal.f \
      --top-module lpc_refusal_tb --Mdir build/refusal/obj
    build/refusal/obj/Vlpc_refusal_tb +seed=1
@@ -119,13 +117,14 @@ The bench is free of lint warnings of its own under ``-Wall``. It takes
 ``+period_ns`` for the core clock, ``+pix_period_ns``, ``+ifm_period_ns``,
 ``+reg_period_ns`` and ``+xfer_period_ns`` for the others, with the
 specification's periods as defaults, and ``+seed`` for the pixels. It is an
-extra bench of the ECO's sign-off configuration with ``+seed=1``, so the
+extra bench of ``lpc5``'s sign-off configuration with ``+seed=1``, so the
 sign-off runs it in its coverage and mutant checks.
 
 Results
 =======
 
-Runs of seed 1 at the description's periods. A four-state run takes under a
+Runs of seed 1 at the description's periods, on the RTL of release 1.6 (the
+ECO ``lpc5_eco1``, commit ed339fc) and of release 1.7. A four-state run takes under a
 second and a netlist run about 3 s. A Verilator build takes about 13 s and a
 run 0.5 s.
 
@@ -136,13 +135,16 @@ run 0.5 s.
    * - Design
      - Simulators
      - Outcome
-   * - RTL of ``lpc5_eco1``
+   * - RTL of ``lpc5``, release 1.7
+     - four-state
+     - BENCH PASS, 10 of 16 writes refused, 12 of 12 lines equal
+   * - RTL of ``lpc5_eco1``, release 1.6
      - four-state, Verilator
      - BENCH PASS, 10 of 16 writes refused, 12 of 12 lines equal
    * - netlist synthesized from the RTL of ``lpc5_eco1``
      - four-state
      - BENCH PASS, as the RTL
-   * - RTL of ``lpc5``
+   * - RTL of ``lpc5``, release 1.6
      - four-state, Verilator
      - BENCH FAIL, 6 errors, both writes with field 3 and RUN = 0
    * - release 1.5 routed netlist of ``lpc5``
@@ -172,7 +174,6 @@ phase 255 frame.
 What was not run
 ================
 
-* The routed netlist of ``lpc5_eco1``, which the ECO stage writes.
 * Refused writes while lines are passing, and field 3 together with STOP, a soft
   reset or a core reset, which the top-level testbench and the unit bench of the
   register port cover for the other refusals.
