@@ -37,10 +37,6 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	-o $(abspath $(RESULTS))/1_2_yosys.v \
 	-o $(abspath $(RESULTS))/1_2_yosys.sdc
 
-# A metal-only ECO's route: antennas are cured by bridging on another layer,
-# never by a new cell, and the few new nets are routed without timing
-ECO_ROUTE_OPTIONS := -bridge_antennas -no_timing
-
 # A plain session of the router, for checks on a saved layout
 PNR = $(PNR_EXE) -exit -no_init -threads $(THREADS)
 
