@@ -7,10 +7,8 @@ behind the behaviour (formats, filter, flagging, resets, crossing rule) are in t
 specification. Every input is driven by sky130_fd_sc_hd__buf_4 and every output
 carries 20 fF.
 
-Every level has the same ports, pin order and register map: ``lpc``, ``lpc100``,
-the 5-tap ``lpc5``, and the ECOs ``lpc100_eco1`` and ``lpc5_eco1`` made on the last
-two. What this document says of ``lpc100`` or ``lpc5`` holds for its ECO as well,
-except where the ECO is named. At the pins the levels differ only in the clk_core
+Every level has the same ports, pin order and register map: ``lpc``, ``lpc100``
+and the 5-tap ``lpc5``. At the pins the levels differ only in the clk_core
 frequency. In the register map they differ in the value of ID, in the coefficient
 macros that COEF_INDEX can address, and in the answer to a COEF_DATA write to a
 macro that the level does not have (section Writes to a missing macro).
@@ -217,7 +215,7 @@ and reads of COEF_DATA, also end with reg_error.
 
 A core access is a write of COEF_DATA or a read of a core register. It ends at once
 with reg_error and without effect while CONTROL.STOP is 1, STATUS.STOPPED is 1,
-SOFT_RESET.CORE is 1 or the core is in reset (STATUS.CORE_RESET). On ``lpc5_eco1``
+SOFT_RESET.CORE is 1 or the core is in reset (STATUS.CORE_RESET). On ``lpc5``
 a COEF_DATA write to a macro that the level does not have is refused in the same
 way at any time. A core access outstanding when the core enters reset ends with
 reg_error. A read then had no effect, and a coefficient load may or may not have
@@ -398,11 +396,11 @@ bits 7:4 tells it how many taps the coefficient table has.
      - 1 (82.5 MHz)
      - 0 (4 taps, eight macros)
      - 0x4C504301
-   * - ``lpc100`` after its ECO (``lpc100_eco1``)
+   * - ``lpc100``
      - 2 (100 MHz)
      - 0 (4 taps, eight macros)
      - 0x4C504302
-   * - ``lpc5``, also after its ECO (``lpc5_eco1``)
+   * - ``lpc5``
      - 1 (82.5 MHz)
      - 1 (5 taps, ten macros)
      - 0x4C504311
@@ -410,9 +408,6 @@ bits 7:4 tells it how many taps the coefficient table has.
 Grade values other than 1 and 2, and derivative values other than 0 and 1, are
 not used. Before release 1.4 every grade read 0x4C504301. Bits 7:0 come from the
 level's design description (specification, section Grade in the ID register).
-``lpc5_eco1`` keeps the ID of ``lpc5``, so software cannot tell the two apart by
-ID. They differ only in the answer to a write to a missing macro (section Writes
-to a missing macro).
 
 Coefficient words
 -----------------
@@ -464,17 +459,12 @@ COEF_INDEX afterwards depend on the level:
      - Answer
      - Coefficients
      - COEF_INDEX afterwards
-   * - ``lpc``, ``lpc100``, ``lpc100_eco1``
+   * - ``lpc``, ``lpc100``
      - 2, 3
      - reg_ack within 12 cycles, reg_error 0
      - unchanged
      - phase field plus one (255 wraps to 0), macro field kept
    * - ``lpc5``
-     - 3
-     - reg_ack within 12 cycles, reg_error 0
-     - unchanged
-     - phase field plus one (255 wraps to 0), macro field kept
-   * - ``lpc5_eco1``
      - 3
      - reg_ack with reg_error in the cycle after the request, as for a load while
        RUN is 1. No core access starts.
@@ -484,17 +474,14 @@ COEF_INDEX afterwards depend on the level:
 The table holds while RUN is 0 and no other refusal applies. Otherwise the write
 is refused as any other load is, on every level (section Where accesses meet).
 
-On every level but ``lpc5_eco1`` the write goes to the core as a normal load and
-is answered as one, so a driver that miscounts the macros gets no sign of it. For
+On ``lpc`` and ``lpc100`` the write goes to the core as a normal load and is
+answered as one, so a driver that miscounts the macros gets no sign of it. For
 example, a driver that loads a 5-tap table into ``lpc`` has its 256 writes to
 macro 2 acknowledged without error, and COEF_INDEX ends at 0x200, as after a real
 load.
 
 Software takes the number of macros from the derivative field of ID, not from the
-answers. ID reads 0x4C504311 on both ``lpc5`` and ``lpc5_eco1``, so a driver cannot
-tell them apart, and it need not. A driver that never writes a missing macro runs
-unchanged on ``lpc5_eco1``, and one that checks reg_error after every load sees the
-refusal there only.
+answers.
 
 
 Where accesses meet
@@ -512,7 +499,7 @@ Where accesses meet
    * - COEF_DATA while RUN is 1, or while the core still holds RUN = 1
      - reg_error, nothing written
    * - COEF_DATA to a missing macro while RUN is 0 and nothing else refuses it
-     - On ``lpc5_eco1`` reg_error in the cycle after the request, with nothing
+     - On ``lpc5`` reg_error in the cycle after the request, with nothing
        written and COEF_INDEX unchanged. On the other levels reg_ack without
        reg_error, nothing written, and the phase field still steps (section Writes
        to a missing macro).

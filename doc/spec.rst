@@ -15,9 +15,8 @@ everything below holds for both unless a grade is named. From release 1.5 it is
 also built as ``lpc5``, a derivative with five taps in each direction, seven line
 banks and three coefficient macros (section The 5-tap derivative). Everything
 below describes the 4-tap block, and that section gives what five taps change.
-From release 1.6 ``lpc5`` carries spare cells (section Spare cells of lpc5), and
-the revision ``lpc5_eco1`` is made on its layout in metal alone (section
-Metal-only revision lpc5_eco1).
+``lpc5`` carries spare cells for changes made in metal alone (section Spare cells
+of lpc5).
 The interface description (Ports and registers) lists the ports and registers.
 This document is the specification: it fixes the
 data formats, the algorithms, the crossing and reset rules, and the floorplan and
@@ -524,9 +523,9 @@ toggle handshake with held data, and sends it again if it changed in flight. The
 core takes a set only whole. After each core reset the port sends the set again.
 A coefficient load is accepted only while RUN is 0 and the core holds RUN = 0;
 otherwise it ends with reg_error and nothing is written, so a load and a read
-never meet on one entry. On ``lpc5_eco1`` a load to a coefficient macro that the
-level does not have is refused in the same way at any time (section Metal-only
-revision lpc5_eco1).
+never meet on one entry. On ``lpc5`` a load to a coefficient macro that the level
+does not have is refused in the same way at any time (section The 5-tap
+derivative).
 
 
 Clock stop
@@ -1046,7 +1045,7 @@ also know the number of taps, because that sets the coefficient layout. ID bits
      - 1
      - 0
      - 0x4C504301
-   * - ``lpc100`` after its ECO
+   * - ``lpc100``
      - 2
      - 0
      - 0x4C504302
@@ -1054,13 +1053,6 @@ also know the number of taps, because that sets the coefficient layout. ID bits
      - 1
      - 1
      - 0x4C504311
-   * - ``lpc5_eco1``
-     - 1
-     - 1
-     - 0x4C504311
-
-``lpc5_eco1`` keeps the ID of ``lpc5``. Its one change needs nothing of software
-that loads the right number of macros, so software need not tell the two apart.
 
 Release 1.4 gave bits 7:0 to the grade alone, and the released parts keep their
 values under the two fields. We did not give ``lpc5`` the next code, 0x03.
@@ -1073,121 +1065,55 @@ should be flagged as stale would be used.
 Where the code comes from
 -------------------------
 
-TAPS and the code are set per level, each in one place. Every level's design
-description gives two RTL defines under "defines", LPC_TAPS (taps per direction)
-and LPC_ID_CODE (ID bits 7:0), and the package builds TAPS and ID_VALUE from them.
-The package has no default for either, so a script that leaves out the
-description's defines fails to compile instead of building some default level.
-Every script that reads the design (synthesis, the equivalence proofs, the
-four-state reset runs, the unit and grade benches and the ID bench) takes the
-level's description and passes its defines on.
+TAPS, the code and the refusal of a coefficient write to a missing macro are set
+per level, each in one place. Every level's design description gives three RTL
+defines under "defines", LPC_TAPS (taps per direction), LPC_ID_CODE (ID bits
+7:0) and LPC_REFUSE_MISSING_MACRO (section The 5-tap derivative), and the package
+builds TAPS, ID_VALUE and REFUSE_MISSING_MACRO from them. The package has no
+default for any of them, so a script that leaves out the description's defines
+fails to compile instead of building some default level. Every script that reads
+the design (synthesis, the equivalence proofs, the four-state reset runs, the
+unit and grade benches and the ID bench) takes the level's description and passes
+its defines on.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 36 16 28
+   :widths: 16 28 12 18 26
 
    * - Level
      - Design description
      - LPC_TAPS
      - LPC_ID_CODE
+     - LPC_REFUSE_MISSING_MACRO
    * - ``lpc``
      - design.json
      - 4
      - 8'h01
+     - 1'b0
    * - ``lpc100``
      - design_lpc100.json
      - 4
-     - 8'h01 (the release 1.3 database)
-   * - ``lpc100_eco1``
-     - design_lpc100_eco1.json
-     - 4
      - 8'h02
+     - 1'b0
    * - ``lpc5``
      - design_lpc5.json
      - 5
      - 8'h11
-   * - ``lpc5_eco1``
-     - design_lpc5_eco1.json
-     - 5
-     - 8'h11
+     - 1'b1
 
-``lpc100`` keeps code 0x01 because make rebuilds its release 1.3 database, which
-the ECO below starts from. The ID bench keeps its expected value apart from these
-defines, as a bench define (LPC_GRADE_ID) typed from the table above.
+The ID bench keeps its expected value apart from these defines, as a bench define
+(LPC_GRADE_ID) typed from the table above. The top-level testbench takes the
+expected ID from the package, so it checks that the layout reads what the level's
+define says, not that the define is right. The ID bench reads ID after each reset
+and compares it with the value of this section. It runs on the RTL and on the
+routed netlist of every level.
 
-The ECO on ``lpc100``
----------------------
-
-``lpc100`` of release 1.3 is signed off, so its change is an ECO on the release
-1.3 routed database, not a new build. The RTL, constraints and flow of release 1.3
-stay as they are, and make still rebuilds that database. The ECO stage checks the
-sha256 of the start DEF against the value committed in eco/ (built once from a
-clean clone of release 1.3) and stops on any other start. In release 1.4 the RTL
-change was a patch in eco/ that set ID_VALUE of the package to 0x4C504302, which
-make applied to a copy of the RTL. The patch edits the very line that now takes
-the define, so it no longer applies. From release 1.5 the ECO's own design
-description (design_lpc100_eco1.json) lists the RTL as it stands and sets
-LPC_ID_CODE to 8'h02. Synthesis, the equivalence proofs, the four-state reset runs
-and the grade bench of the ECO all read that description. make signoff compares
-the ECO's final DEF, and ``lpc``'s, by sha256 with those of release 1.4, which
-shows that the defines still build the released layouts.
-
-The ECO works as follows:
-
-#. The RTL with code 0x02 is synthesized with ``lpc100``'s constraints and
-   settings.
-#. Only the D inputs of u_reg_port.reg_rdata bits 1 and 0 change. Their fan-in
-   cones are taken from the new netlist and cut wherever a net of the start
-   database already computes the same function of register outputs, ports and
-   macro outputs. The cells above the cut are added under the name prefix
-   ``eco_id_``. Nets of the old cone are taken first, because they stand behind
-   its input and hold buffers. Any buffers between the old cone and the D pins
-   are kept.
-#. Old cone cells that are left without a load are removed. No register is
-   added or removed, so the scan chains and clock trees are untouched.
-#. Synthesis sized the cone without wires, so each new cell takes the drive
-   strength that the span of its net needs (up to 25 um the smallest, up to
-   100 um twice that, beyond it four times). A start net that must reach a new
-   cell more than 80 um from its start driver gets a buffer next to that driver,
-   because the start driver keeps its size.
-#. Every start cell is held. The new cells go into filler sites or into the sites
-   of the removed cells, next to their neighbours.
-#. The changed nets are routed incrementally on met1 to met4, antennas are
-   checked and repaired, and filler cells and the GDS follow as in the flow. The
-   metal fill of release 1.3 stays, since the router keeps its spacing to fill.
-   met5 and via4 are not touched. Every cell that this adds, diodes and
-   fillers included, carries the prefix, and no start cell is resized.
-#. Setup and hold are checked at every corner and mode on the extracted layout.
-   A repair may only add buffers under the prefix.
-
-reg_rdata is registered on clk_reg, but its cone also takes answer_data, which is
-held on the clk_core side. The rebuilt cone therefore contains crossing paths,
-bounded at the core period (10.000 ns on ``lpc100``), as well as clk_reg paths of
-40 ns. Both are reported before and after the change.
-
-The ECO's sign-off configuration (lpc100_eco1) holds the release 1.3 database as
-frozen: ports, netlist, clock trees, placement, pins, pin order and outline, and
-the met5 and via4 shapes. The exceptions are the ``eco_id_`` cells, the removed
-cells and the two buffers ahead of the D pins, whose input nets get a new driver,
-all by name. cells_moved must be 0, cells added, removed and resized must come to
-at most 100 together, and at most 200 nets may be rerouted.
-
-Checking the ID
----------------
-
-The top-level testbench takes the expected ID from the package, so it checks
-that the layout reads what the level's define says, not that the define is right.
-A separate small testbench reads ID after each reset and compares it with the
-value of this section for the level, which each design description passes to it.
-It runs on the RTL and on the routed netlist of ``lpc``, ``lpc5`` and both ECOs.
-The routed ECO netlist is proved equal to the RTL with code 0x02, and a proof
-against code 0x01 must fail at reg_rdata bits 1 and 0 alone.
-
-Up to release 1.4 ID_VALUE was one constant for both grades, so a plain merge of
-the patch into rtl/ would have made ``lpc`` read 0x02, caught only by the ID
-bench. The define removes that hazard, since each level takes its code from its
-own description. Should a later release rebuild ``lpc100`` from synthesis, its
-description takes 8'h02 and the ECO is retired.
+Up to release 1.6 the layouts of ``lpc100`` and ``lpc5`` were those of releases
+1.3 and 1.5, and ECOs on them (``lpc100_eco1`` for the grade code, ``lpc5_eco1``
+for the refusal) were the parts that shipped. Their scripts, patches and
+configurations stay in eco/, signoff/ and tb/eco/ and build at commit ed339fc
+(runs/eco_grade_id.rst, runs/lpc5_eco1.rst). From release 1.7 every level is laid
+out from the RTL.
 
 Software identifies the block by ID bits 31:8, the clock grade by bits 3:0 and
 the derivative by bits 7:4. The grade code holds from release 1.4 on; a release
@@ -1237,8 +1163,11 @@ Five 16-bit coefficients per phase take two and a half macro words. Taps 0 to 3
 sit in macros 0 and 1 as before, and tap 4 in bits 15:0 of macro 2. Bits 31:16 of
 macro 2 are loaded as zero and never read. The macro field of COEF_INDEX goes up
 to 2. Loading is otherwise unchanged, and a load is still accepted only while the
-resampler is disabled. A load with field 3 writes nothing, and only ``lpc5_eco1``
-answers it with reg_error (section Metal-only revision lpc5_eco1).
+resampler is disabled. Field 3 names no macro. ``lpc5`` refuses a load with field
+3 like a load while RUN is 1 (LPC_REFUSE_MISSING_MACRO): it ends with reg_error in
+the cycle after the request, writes nothing and leaves COEF_INDEX as it was, so a
+driver that miscounts the macros hears of it. The refusal bench (tb/eco) checks
+this on the RTL and on the routed netlist.
 
 Line time
 ---------
@@ -1372,8 +1301,7 @@ existing nets with new wires and adds, removes, moves or resizes no cell. The
 islands hold no registers, because a spare register would have to be clocked by
 the tree to be timed without an exception, and the islands join after the tree
 (section Placement of the islands). A fix that needs a new register therefore
-cannot be made in metal on this base. ``lpc``, ``lpc100`` and ``lpc100_eco1`` have
-no spare cells and rebuild byte for byte as released.
+cannot be made in metal on this base. ``lpc`` and ``lpc100`` have no spare cells.
 
 Reach and pitch
 ---------------
@@ -1533,172 +1461,14 @@ against a tie (tests/cases/spare_tie_gap.tcl), with "FAULT: 1 tie cells have no
 free site on each side", and make check-spares repeats that case on every run.
 
 
-Metal-only revision lpc5_eco1
-=============================
+Metal-only changes
+------------------
 
-``lpc5_eco1`` is the first change made on the spare cells. On ``lpc5`` a
-COEF_DATA write to macro field 3, which names no macro, is acknowledged without
-error, writes nothing and steps the phase field, so a driver that miscounts the
-macros gets no sign of it. On ``lpc5_eco1`` that write is refused like a load
-while RUN is 1. It ends with reg_error in the cycle after the request, starts no
-core access, writes nothing and leaves COEF_INDEX as it was (Ports and registers,
-section Writes to a missing macro). The ID stays 0x4C504311, and nothing else
-changes at the pins or in the register map.
-
-In the RTL the fix is one more term of the register port's refusal condition,
-core_write && (coef_select[9:8] >= COEF_RAMS), with COEF_RAMS = 3 on ``lpc5``. It
-is a patch in eco/ that make applies to a copy of lpc_reg_port.sv, and the ECO's
-design description lists that copy, so rtl/ is unchanged and make still rebuilds
-the base. The ECO starts from the base's final DEF, whose sha256 make checks
-against the value recorded for release 1.6.
-
-Figures marked as a trial on the base come from a run of the ECO on the base
-before the base was taken as final. The ECO's sign-off figures take their place
-where they differ.
-
-Changed registers
------------------
-
-The registers whose next state the fix changes are found by proof on each
-register's data input, between the base netlist and the netlist of the patched
-RTL. Random patterns would almost never find them, because the refusal differs
-only when about 21 inputs hold given values at once (a write request to 0x11 with
-both macro bits set, and STOP, STOPPED, the soft and core resets, RUN and the
-core's run state at 0). The proof finds 50 registers of u_reg_port:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 50 50
-
-   * - Register
-     - Bits
-   * - reg_ack, reg_error, access_toggle, access_write
-     - 1 each
-   * - access_state, access_select
-     - 2 each
-   * - access_index
-     - 10
-   * - access_data
-     - 32
-
-eco/lpc5_eco1_registers.txt holds the list, and the stage stops when the proof
-finds any other set. It was seen to stop on a wrong list (50 found, 1 expected).
-COEF_INDEX is not among them, because it steps when a load completes and so
-differs only a cycle later. The refusal bench checks it after every write.
-
-The cut
--------
-
-In the base netlist the refusal condition ends in one nand2, core_refused =
-!(keep_n & clear). keep_n = !(core_write & (run | core_may_run)) is the run term,
-driven by an o21bai_1, and clear is every other refusal term, driven by a buf_2.
-The new term goes on the clear side, in three spare cells:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 26 42 32
-
-   * - New net
-     - Function
-     - Spare cell
-   * - eco1_macro_present
-     - nand2(coef_select[9], coef_select[8])
-     - nand2_2 of island x07y33, by the select flops
-   * - eco1_write_allowed
-     - or2(core_write_n, eco1_macro_present)
-     - or2_2 of island x06y34, nearest the refusal nand
-   * - eco1_clear_checked
-     - and2(clear, eco1_write_allowed), into the refusal nand in place of clear
-     - and2_2 of island x06y34
-
-The refusal nand then forms !(keep_n & clear & !(core_write & coef_select[9] &
-coef_select[8])). eco/lpc5_eco1_edits.tcl finds the cut by structure from
-core_may_run, takes the nearest free spare of each function, and only connects
-pins. The three spares leave their tie nets, and no cell is added, removed,
-resized or moved.
-
-The first trial on the base put the term on the keep_n side, in a nand2, an
-o21ai and an inverter. That extended keep_n, whose o21bai_1 stands 54 um from the
-nearest island, although a size-1 complex gate reaches only 23 to 30 um. Extracted
-at ss, keep_n read 0.775 ns and core_write_n, from a buf_1, 0.607 ns, both over
-the 0.5 ns limit. The mapping moved to the clear side, and the island rule stayed
-as it was, since the miss came from extending a gate that the reach leaves out.
-
-Route
------
-
-The touched nets are routed on met1 to met4 in a session of their own
-(eco/metal_route.tcl) that reads the DEF with every other net held as special
-wiring. Their wiring is spliced into the patched DEF (eco/splice_wires.py), and
-eco/compare_wires.py compares every other net's wiring with the base and stops on
-any change. It was seen to stop on a net shifted by one met2 track
-(tests/cases/eco_wire_shift.py). We did not use the ECO route of release 1.4,
-because it rips up the touched nets and lets the router rework the block. On
-``lpc100_eco1`` it rebuilt 110 nets and moved 45 neighbours, two clk_core leaf
-nets and four reset nets among them, and neither a wire type nor dont_touch keeps
-the router off them. The stage ends with scripts/net_slew.tcl, which extracts
-the touched nets at ss and stops when one is over 0.5 ns.
-
-.. list-table:: Nets rerouted, trial on the base
-   :header-rows: 1
-   :widths: 24 60 16
-
-   * - Class
-     - Nets
-     - Count
-   * - new
-     - eco1_macro_present (160 um), eco1_write_allowed (5 um),
-       eco1_clear_checked (61 um)
-     - 3
-   * - extended to a spare input
-     - coef_select[9], coef_select[8], core_write_n (net10139), clear (net10143)
-     - 4
-   * - spare tie nets
-     - the tie nets of islands x07y33 and x06y34
-     - 2
-   * - clock or reset
-     - none
-     - 0
-
-The trial rerouted 9 nets, against the ECO's goal of at most 40, with no routing
-and no antenna violation.
-
-.. list-table:: Slew of the extended nets at ss with extracted wires, trial on the base (ns)
-   :header-rows: 1
-   :widths: 40 30 30
-
-   * - Net
-     - Base
-     - After the ECO
-   * - core_write_n (buf_1, 77 um)
-     - 0.242
-     - 0.426
-   * - coef_select[9]
-     - 0.296
-     - 0.424
-   * - coef_select[8]
-     - 0.274
-     - 0.354
-   * - clear
-     - 0.086
-     - 0.103
-
-Checks
-------
-
-The trial's routed netlist is equal to the patched RTL, and the proof against
-the unpatched RTL fails at exactly the 50 registers above. make signoff repeats
-that failing proof on the ECO's layout and holds it to the list. The refusal
-bench (tb/eco) passes on the trial's routed netlist and fails on ``lpc5``'s RTL
-and routed netlist, where the writes with field 3 and RUN = 0 are answered after
-5 and 6 cycles without reg_error and the phase steps. make signoff also runs the
-locked top-level testbench and the ID bench on ``lpc5_eco1``, unchanged.
-
-The ECO's sign-off takes ``lpc5``'s limits and holds the base as frozen: ports,
-clock trees, every cell and fill in its place, pins, pin order and outline, and
-the met5 and via4 shapes. Its own goals are no cell added, removed, resized or
-moved, and at most 40 nets rerouted. No clock or reset net may be among them,
-because a clock net rerouted after sign-off changes its tree's skew.
+The first change made on the spare cells was ECO ``lpc5_eco1`` of release 1.6,
+the refusal of a coefficient write to macro field 3. It took three spare cells
+and rewired 9 nets, with no cell added, removed, resized or moved, and builds at
+commit ed339fc (runs/lpc5_eco1.rst). Release 1.7 brings the same refusal in the
+RTL and lays ``lpc5`` out anew, so the islands are free again.
 
 
 Power
