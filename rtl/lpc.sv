@@ -102,6 +102,8 @@ module lpc
   logic stop_hold;
   logic output_busy;
   logic core_stopped;
+  logic settings_run;
+  logic core_run;
 
   lpc_core_stop u_core_stop (
     .clk_free    (clk_core),
@@ -109,6 +111,8 @@ module lpc
     .scan_mode   (scan_mode),
     .stop_request(stop_request_core),
     .output_busy (output_busy),
+    .run         (settings_run),
+    .core_run    (core_run),
     .stop_hold   (stop_hold),
     .stopped     (core_stopped),
     .clk_gated   (clk_core_gated)
@@ -189,6 +193,17 @@ module lpc
     .scan_mode         (scan_mode)
   );
 
+  // The intake and the read side take RUN from the stop logic, which keeps a RUN = 0
+  // that came while the core clock was stopped.
+  settings_t core_settings;
+
+  assign settings_run = settings.run;
+
+  always_comb begin
+    core_settings = settings;
+    core_settings.run = core_run;
+  end
+
   // line starts, filter and intake
   line_record_t line_record;
   logic         line_record_valid;
@@ -238,7 +253,7 @@ module lpc
     .clk_free           (clk_core),
     .clk_core           (clk_core_gated),
     .rst_core_n         (rst_core_sync_n),
-    .settings           (settings),
+    .settings           (core_settings),
     .timebase           (timebase),
     .sample_valid       (sample_valid),
     .sample_x           (sample_x),
@@ -273,7 +288,7 @@ module lpc
     .clk_core           (clk_core_gated),
     .clk_free           (clk_core),
     .rst_n              (rst_core_sync_n),
-    .settings           (settings),
+    .settings           (core_settings),
     .stop_hold          (stop_hold | run_hold),
     .output_busy        (output_busy),
     .bank_write_enable  (bank_write_enable),

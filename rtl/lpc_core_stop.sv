@@ -8,6 +8,8 @@ module lpc_core_stop (
   input  logic scan_mode,
   input  logic stop_request,
   input  logic output_busy,
+  input  logic run,
+  output logic core_run,
   output logic stop_hold,
   output logic stopped,
   output logic clk_gated
@@ -81,6 +83,21 @@ module lpc_core_stop (
       stopped <= (state_next == CLOSED) || (state_next == OPENING);
     end
   end
+
+  // A set with RUN = 0 can be applied while the gate is closed. Its RUN = 0 is kept
+  // for the gated logic until the first edge that the gate passes, so the intake
+  // and the read side drop their frame even when RUN is 1 again by then.
+  logic run_missed;
+
+  always_ff @(posedge clk_free or negedge rst_n) begin
+    if (!rst_n) begin
+      run_missed <= 1'b0;
+    end else begin
+      run_missed <= !gate_enable && (run_missed || !run);
+    end
+  end
+
+  assign core_run = run && !run_missed;
 
   lpc_clock_gate u_root_gate (
     .clk        (clk_free),

@@ -71,6 +71,7 @@ module lpc_predictor
   logic signed [OFFSET_BITS-1:0]       plan_offset;
   logic [COLUMN_BITS-1:0]              plan_limit;
   logic [PITCH_BITS-1:0]               plan_pitch;
+  logic [COLUMN_BITS-1:0]              plan_last_pixel;
   logic                                fetch_active;
   logic [LINE_INDEX_BITS-1:0]          fetch_line;
   logic [COUNT_BITS-1:0]               line_base;
@@ -86,7 +87,6 @@ module lpc_predictor
   logic [COUNT_BITS-1:0]               flush_count;
   logic [COUNT_BITS-1:0]               freed_count;
   logic [10:0]                         pixel_count;
-  logic [10:0]                         last_index;
   logic                                flag;
   logic                                frame_first;
   logic [LINE_INDEX_BITS-1:0]          line_index;
@@ -107,6 +107,7 @@ module lpc_predictor
   ) u_line_select (
     .clk                (clk),
     .rst_n              (rst_n),
+    .run                (run),
     .line_pixels        (line_pixels),
     .frame_lines        (frame_lines),
     .bank_present       (bank_present),
@@ -139,7 +140,8 @@ module lpc_predictor
     .plan_fraction      (plan_fraction),
     .plan_offset        (plan_offset),
     .plan_limit         (plan_limit),
-    .plan_pitch         (plan_pitch)
+    .plan_pitch         (plan_pitch),
+    .plan_last_pixel    (plan_last_pixel)
   );
 
   lpc_read_scheduler #(
@@ -177,7 +179,7 @@ module lpc_predictor
   assign top_position = base + COUNT_BITS'(relative[TAPS-1]);
   assign top_gap = column_count - top_position - 1'b1;
   assign present = !top_gap[COUNT_BITS-1];
-  assign last_pixel = pixel_count == last_index;
+  assign last_pixel = pixel_count == {1'b0, plan_last_pixel};
   assign pixel_issue = pixel_active && pixel_credit && present;
 
   function automatic logic [COLUMN_BITS-1:0] clamp_tap(input logic signed [OFFSET_BITS-1:0] column,
@@ -253,10 +255,6 @@ module lpc_predictor
         freed_count <= base + COUNT_BITS'(relative[0]);
       end
     end
-  end
-
-  always_ff @(posedge clk) begin
-    last_index <= line_pixels - 1'b1;
   end
 
   always_ff @(posedge clk) begin

@@ -12,6 +12,7 @@ module lpc_read_line_select
 ) (
   input  logic                                   clk,
   input  logic                                   rst_n,
+  input  logic                                   run,
   input  logic [10:0]                            line_pixels,
   input  logic [11:0]                            frame_lines,
 
@@ -47,7 +48,8 @@ module lpc_read_line_select
   output logic [POSITION_FRAC-1:0]               plan_fraction,
   output logic signed [LINE_INDEX_BITS:0]        plan_offset,
   output logic [COLUMN_BITS-1:0]                 plan_limit,
-  output logic [PITCH_BITS-1:0]                  plan_pitch
+  output logic [PITCH_BITS-1:0]                  plan_pitch,
+  output logic [COLUMN_BITS-1:0]                 plan_last_pixel
 );
 
   localparam int TAP_LAST = TAPS - 1 + TAP_FIRST;
@@ -267,6 +269,16 @@ module lpc_read_line_select
           state <= IDLE;
         end
       endcase
+
+      // While the core holds RUN = 0 the frame is given up and a plan that has not
+      // started is dropped, since the geometry may change before RUN returns to 1.
+      // The line past every index frees the frame's banks, and output resumes with
+      // the next frame that the intake begins.
+      if (!run && active) begin
+        frame <= input_frame;
+        line <= '1;
+        state <= FRAME_END;
+      end
     end
   end
 
@@ -334,6 +346,9 @@ module lpc_read_line_select
       end
     endcase
   end
+
+  // last pixel of a line, from the geometry that its plan was made with
+  assign plan_last_pixel = last_column;
 
   assign plan_ready = state == READY;
   assign plan_started = state == STARTED;

@@ -1277,6 +1277,9 @@ module lpc_tb;
     frame_record frame;
     int last_reader;
     frame = frames[line.frame];
+    // a frame that was given up holds no bank from then on
+    if (frame.abandon_edge >= 0 && frame.abandon_edge <= at)
+      return 1'b0;
     last_reader = line.index;
     for (int reader = line.index + 1; reader <= line.index - TAP_FIRST && reader < frame.frame_lines; reader++)
       if (frame.lines[reader].drop_known && present_of(frame.lines[reader]) == ANSWER_YES)
@@ -2875,11 +2878,14 @@ module lpc_tb;
     if (value != ID_VALUE)
       fail($sformatf("ID reads %h in the first cycle after the register reset", value));
 
-    // The reset settings cannot be acknowledged yet, so a load is refused.
+    // The reset settings cannot be acknowledged yet, so a load is refused. Their
+    // RUN = 0 gives up the frame, so no later line of it may start.
     reg_expect_refusal(1'b1, REG_COEF_DATA, coef_words[0], 1'b0);
     expect_value(REG_CONTROL, 32'd0);
     expect_value(REG_LINE_PIXELS, 32'd1024);
     settle_settings();
+    frame.abandon_edge = edge_count;
+    frame.abandon_late_edge = edge_count;
     while (pix_frame_active >= 0)
       @(posedge clk_pix);
     @(posedge clk_reg);

@@ -1,4 +1,4 @@
-// Unit testbench of the core clock stop: drain, close, open, reset and scan mode.
+// Unit testbench of the core clock stop: drain, close, open, reset, scan mode and RUN.
 `timescale 1ns / 1ps
 
 module lpc_core_stop_tb;
@@ -7,6 +7,8 @@ module lpc_core_stop_tb;
   logic rst_n = 1'b0;
   logic scan_mode = 1'b0;
   logic stop_request = 1'b0;
+  logic run = 1'b1;
+  logic core_run;
   logic stop_hold;
   logic stopped;
   logic clk_gated;
@@ -27,6 +29,8 @@ module lpc_core_stop_tb;
     .scan_mode   (scan_mode),
     .stop_request(stop_request),
     .output_busy (output_busy),
+    .run         (run),
+    .core_run    (core_run),
     .stop_hold   (stop_hold),
     .stopped     (stopped),
     .clk_gated   (clk_gated)
@@ -44,10 +48,14 @@ module lpc_core_stop_tb;
   bit   reopen_pending = 1'b0;
   bit   gated_seen = 1'b0;
   int   suppressed = 0;
+  int   run_low_edges = 0;
   realtime rise_time;
 
   always @(posedge clk_gated) begin
     gated_edges++;
+    if (rst_n && core_run !== 1'b1) begin
+      run_low_edges++;
+    end
     gated_seen <= 1'b1;
     rise_time = $realtime;
     if (stopped && stop_request && rst_n && !scan_mode) begin
@@ -216,6 +224,49 @@ module lpc_core_stop_tb;
         end
       end
     end
+
+    // RUN = 0 with the gate open reaches every gated edge while it lasts, and
+    // RUN = 0 inside a stop reaches exactly the first edge after the restart
+    $display("%0t test RUN = 0 running and stopped", $time);
+    if (run_low_edges != 0) begin
+      fail($sformatf("the gated logic saw RUN = 0 at %0d edges while RUN was 1", run_low_edges));
+    end
+    for (int i = 0; i < 8; i++) begin
+      int low_before;
+      stop_request = 1'b0;
+      line_chance = 0;
+      wait (!output_busy && !stopped && !stop_hold);
+      @(posedge clk_free);
+      #1ns;
+      low_before = run_low_edges;
+      run = 1'b0;
+      repeat (1 + i % 3) @(posedge clk_free);
+      #1ns;
+      run = 1'b1;
+      repeat (2) @(posedge clk_free);
+      if (run_low_edges - low_before != 1 + i % 3) begin
+        fail($sformatf("RUN = 0 for %0d cycles with the gate open reached %0d gated edges", 1 + i % 3,
+                       run_low_edges - low_before));
+      end
+      #1ns;
+      stop_request = 1'b1;
+      wait_stopped(200);
+      repeat ($urandom_range(6, 1)) @(posedge clk_free);
+      #1ns;
+      low_before = run_low_edges;
+      run = 1'b0;
+      repeat (1 + i % 3) @(posedge clk_free);
+      #1ns;
+      run = 1'b1;
+      repeat ($urandom_range(4, 1)) @(posedge clk_free);
+      #1ns;
+      release_stop();
+      if (run_low_edges - low_before != 1) begin
+        fail($sformatf("RUN = 0 inside a stop reached %0d gated edges after the restart, expected 1",
+                       run_low_edges - low_before));
+      end
+    end
+    line_chance = 20;
 
     // scan mode holds the gate open
     $display("%0t test scan mode", $time);
