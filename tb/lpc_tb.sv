@@ -1583,8 +1583,10 @@ module lpc_tb;
     end
     if (mismatches > 3)
       fail($sformatf("frame %0d line %0d has %0d wrong pixels", frame.number, line.index, mismatches));
-    if (mismatches == 0 && line.complete)
+    if (mismatches == 0 && line.complete) begin
       compared_lines++;
+      line.compared = 1'b1;
+    end
 
     // line time: from the later of the previous line's end and the last needed input
     if (measure_cycles && line.complete) begin
@@ -1692,8 +1694,25 @@ module lpc_tb;
       fail($sformatf("DELAY_ESTIMATE is %h, the model holds %h", value, filter_state.delay));
   endtask
 
+  // frames that must come out whole, every line unflagged and equal to the model
+  frame_record whole_frames[$];
+
+  function automatic void check_whole_frames();
+    foreach (whole_frames[w]) begin
+      int compared;
+      compared = 0;
+      foreach (out_lines[i])
+        if (out_lines[i].frame == whole_frames[w].number && out_lines[i].compared)
+          compared++;
+      if (compared != whole_frames[w].frame_lines)
+        fail($sformatf("frame %0d gave %0d of its %0d lines unflagged and equal to the model",
+                       whole_frames[w].number, compared, whole_frames[w].frame_lines));
+    end
+  endfunction
+
   task automatic finish_run();
     analyse();
+    check_whole_frames();
     $display("bench lines: %0d expected, %0d compared bit for bit, %0d flagged, %0d skipped, %0d unchecked",
              expected_lines, compared_lines, flagged_lines, skipped_lines, unchecked_lines);
     if (measure_cycles)
@@ -4104,6 +4123,177 @@ module lpc_tb;
       fail($sformatf("%0d output lines after RUN = 0 behind line 0, expected line 0 alone", out_lines.size() - first));
   endtask
 
+  // Frames cut by RUN = 0, by a reg reset and by RUN = 0 inside a core stop, each
+  // followed by new geometry and a whole frame. Once the core has acknowledged
+  // RUN = 0, the cut frame must give no further line, and the next frame must come
+  // out whole, unflagged and equal to the model.
+
+  // the east port begins output line index
+  task automatic wait_output_line(int index, string what);
+    int waited;
+    waited = 0;
+    while (!(out_open != null && int'(out_open.index) == index) && waited < 40000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (waited >= 40000)
+      fail($sformatf("output line %0d never began %s", index, what));
+  endtask
+
+  // The core acknowledges RUN = 0 once the lines that have started have left the
+  // predictor. That is at most two lines, each within the line time limit.
+  task automatic wait_run_cleared(realtime since, string what);
+    logic [31:0] status;
+    realtime limit;
+    limit = 2.0 * 1100.0 * core_period + 20.0 * REG_PERIOD;
+    do
+      read_status(status);
+    while (status[5] && $realtime - since < limit);
+    if (status[5])
+      fail($sformatf("RUN = 0 %s was not acknowledged within %0.0f ns", what, limit));
+    else
+      note($sformatf("RUN = 0 %s acknowledged after %0.0f ns", what, $realtime - since));
+    settle_settings();
+  endtask
+
+  task automatic clear_run_bounded(string what);
+    realtime written;
+    reg_write_ok(REG_CONTROL, {30'd0, shadow[REG_CONTROL][1], 1'b0});
+    written = $realtime;
+    wait_run_cleared(written, what);
+  endtask
+
+  // one frame with RUN = 1 and the geometry already written, then RUN = 0 again
+  task automatic whole_frame(int line_pixels, int frame_lines, string what);
+    frame_record frame;
+    int first;
+    int whole;
+    first = out_lines.size();
+    frame = new_frame(line_pixels, frame_lines);
+    whole_frames.push_back(frame);
+    @(posedge clk_pix);
+    send_frame(frame);
+    pix_wait(40);
+    drain(3000, 200000);
+    whole = 0;
+    for (int i = first; i < out_lines.size(); i++)
+      if (int'(out_lines[i].index) == i - first && out_lines[i].complete && !out_lines[i].interrupted &&
+          out_lines[i].pixels.size() == line_pixels)
+        whole++;
+    if (whole != frame_lines || out_lines.size() - first != frame_lines)
+      fail($sformatf("the %0d x %0d frame %s gave %0d lines, %0d of them whole and unflagged",
+                     line_pixels, frame_lines, what, out_lines.size() - first, whole));
+    clear_run_bounded($sformatf("after the %0d x %0d frame", line_pixels, frame_lines));
+  endtask
+
+  // RUN = 0 during output line cut_line, the rest of the frame sent, then the new
+  // geometry and RUN = 1
+  task automatic scene_cut_by_run(int line_pixels, int frame_lines, int cut_line, int next_pixels,
+                                  int next_lines);
+    frame_record cut;
+    set_geometry(line_pixels, frame_lines);
+    cut = new_frame(line_pixels, frame_lines);
+    @(posedge clk_pix);
+    fork
+      send_frame(cut);
+    join_none
+    wait_output_line(cut_line, "before RUN = 0");
+    @(posedge clk_reg);
+    model_unsure = 1'b1;
+    clear_run_bounded($sformatf("during output line %0d", cut_line));
+    cut.abandon_edge = edge_count;
+    cut.abandon_late_edge = edge_count;
+    model_unsure = 1'b0;
+    while (pix_frame_active >= 0)
+      @(posedge clk_pix);
+    reg_write_ok(REG_LINE_PIXELS, 32'(next_pixels));
+    reg_write_ok(REG_FRAME_LINES, 32'(next_lines));
+    set_run(1'b1);
+    whole_frame(next_pixels, next_lines, $sformatf("after a %0d x %0d frame cut by RUN = 0",
+                                                   line_pixels, frame_lines));
+  endtask
+
+  // rst_reg_n for four clk_reg cycles, delay core cycles into output line 1. The
+  // port then sends the reset settings with RUN = 0, and the settings are written
+  // again once the cut frame has ended at the pins.
+  task automatic scene_cut_by_reg_reset(int line_pixels, int frame_lines, int delay);
+    frame_record cut;
+    logic [31:0] saved[256];
+    realtime asserted;
+    set_geometry(line_pixels, frame_lines);
+    saved = shadow;
+    cut = new_frame(line_pixels, frame_lines);
+    @(posedge clk_pix);
+    fork
+      send_frame(cut);
+    join_none
+    wait_output_line(1, "before the reg reset");
+    repeat (delay)
+      @(posedge clk_core);
+    model_unsure = 1'b1;
+    asserted = $realtime;
+    pulse_pin("reg", 4);
+    wait_run_cleared(asserted, $sformatf("from the reg reset %0d cycles into output line 1", delay));
+    cut.abandon_edge = edge_count;
+    cut.abandon_late_edge = edge_count;
+    model_unsure = 1'b0;
+    while (pix_frame_active >= 0)
+      @(posedge clk_pix);
+    @(posedge clk_reg);
+    configure(int'(saved[REG_LINE_PIXELS]), int'(saved[REG_FRAME_LINES]), saved[REG_X0], saved[REG_PITCH],
+              saved[REG_GAIN_P], saved[REG_GAIN_V], saved[REG_GAIN_D], saved[REG_GAIN_PITCH],
+              saved[REG_MAX_AGE]);
+    reg_write_ok(REG_X_ORIGIN, saved[REG_X_ORIGIN]);
+    reg_write_ok(REG_Y_ORIGIN, saved[REG_Y_ORIGIN]);
+    set_run(1'b1);
+    whole_frame(line_pixels, frame_lines, $sformatf("after a reg reset %0d cycles into output line 1", delay));
+  endtask
+
+  // RUN = 0, a new LINE_PIXELS and RUN = 1 while the core clock is stopped in the
+  // middle of a frame, so the gated logic meets RUN = 0 only after the restart
+  task automatic scene_cut_in_stop(int line_pixels, int frame_lines, int next_pixels);
+    frame_record cut;
+    set_geometry(line_pixels, frame_lines);
+    cut = new_frame(line_pixels, frame_lines);
+    @(posedge clk_pix);
+    fork
+      send_frame(cut);
+    join_none
+    wait_output_line(2, "before the stop");
+    core_stop_begin();
+    model_unsure = 1'b1;
+    clear_run_bounded("inside a core stop");
+    cut.abandon_edge = edge_count;
+    cut.abandon_late_edge = edge_count;
+    reg_write_ok(REG_LINE_PIXELS, 32'(next_pixels));
+    set_run(1'b1);
+    model_unsure = 1'b0;
+    core_stop_end();
+    while (pix_frame_active >= 0)
+      @(posedge clk_pix);
+    whole_frame(next_pixels, frame_lines, $sformatf("after RUN = 0 inside a core stop during a %0d x %0d frame",
+                                                    line_pixels, frame_lines));
+  endtask
+
+  task automatic test_cut_frame();
+    pix_idle_percent = 3;
+    line_gap = 24;
+    initial_reset(4);
+
+    // X0 of 45 pixels takes each line's last taps past the last column, where a
+    // wrong column limit shows.
+    bring_up(420, 8, 32'h02d0_0000, 32'h40_0000, 32'h20_0000, 32'd0, 32'd0, 32'd0, 32'd8192, 1'b0, 1.0);
+    scene_cut_by_run(420, 8, 4, 270, 8);
+    scene_cut_by_run(256, 8, 2, 156, 8);
+
+    // longer lines and a shorter frame, which no line of the cut frame may take
+    scene_cut_by_run(256, 8, 3, 300, 5);
+    for (int phase = 0; phase < 6; phase++)
+      scene_cut_by_reg_reset(256, 6, phase * 45);
+    scene_cut_in_stop(256, 8, 156);
+    closing_checks();
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
@@ -4116,6 +4306,7 @@ module lpc_tb;
       "reset_alone": test_reset_alone();
       "reset_short": test_reset_short();
       "reset_transfer": test_reset_transfer();
+      "cut_frame": test_cut_frame();
       default: fail($sformatf("no test %s", test_name));
     endcase
   endtask
