@@ -503,6 +503,10 @@ Where accesses meet
    * - settings written while a set is in flight
      - the port sends the newer set after the acknowledge; the core never holds a
        mix of two sets
+   * - RUN = 0 while a frame is in flight, written or by a reg reset, also inside a
+       core stop
+     - the lines that have started finish, and no later line of that frame comes
+       out, also after RUN = 1 (specification, section Run control)
    * - COEF_DATA while RUN is 1, or while the core still holds RUN = 1
      - reg_error, nothing written
    * - COEF_DATA to a missing macro while RUN is 0 and nothing else refuses it

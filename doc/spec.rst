@@ -232,6 +232,15 @@ output line in progress has left the predictor, and acknowledges it then, so a
 coefficient load, which needs that acknowledge, never meets the line's port 1
 reads. Settings other than RUN are changed only while RUN is 0.
 
+The rest of a frame cut by RUN = 0 is given up, and it yields no further output
+line once RUN is 1 again, whatever the geometry is then. Output resumes with the
+first frame that starts at the pixel pins after RUN = 1. A line that the read side
+has planned but not started is dropped too, so every output line is planned,
+fetched and issued under the geometry that its frame started with. The same holds
+for the reset settings that follow a reg reset. A set that clears RUN while the
+core clock is stopped is met by the intake and the read side at the first core
+edge after the restart, even if RUN is 1 again by then.
+
 
 Output lines
 ============
