@@ -77,6 +77,8 @@ module lpc_line_writer
   logic                       end_only;
   logic                       is_pixel;
   logic                       frame_mark;
+  logic [FRAME_TAG_BITS-1:0]  frame_ahead;
+  logic                       frame_refused;
   logic                       accept;
   logic                       frame_begin;
   logic                       pixel_taken;
@@ -160,8 +162,13 @@ module lpc_line_writer
   assign is_pixel = entry_valid && !end_only;
   assign frame_mark = is_pixel && (entry_frame_start || (last_tag_known && (entry_tag != last_tag)));
   assign accept = run && !fifo_realign;
-  assign frame_begin = accept && frame_mark;
-  assign pixel_taken = accept && is_pixel && (frame_open || frame_mark);
+
+  // A frame that would be three ahead of the output frame is refused whole, so the
+  // count never runs more than two frames ahead and the 2-bit tags never alias.
+  assign frame_ahead = frame_count - output_frame;
+  assign frame_refused = frame_mark && (frame_ahead == 2'd2);
+  assign frame_begin = accept && frame_mark && !frame_refused;
+  assign pixel_taken = accept && is_pixel && !frame_refused && (frame_open || frame_mark);
   assign line_begin = pixel_taken
                       && (frame_begin || entry_line_start || (entry_index != line_index) || !line_open);
   assign end_taken = accept && end_only && frame_open;
@@ -173,7 +180,7 @@ module lpc_line_writer
   // arrives later finds the frame closed and is dropped.
   assign fifo_idle = end_pending && !fifo_pop && !entry_valid;
   assign end_assumed = accept && frame_open && fifo_idle && (&idle_history);
-  assign frame_stop = frame_open && !accept;
+  assign frame_stop = frame_open && (!accept || frame_refused);
 
   assign alloc_frame = frame_begin ? frame_count + 1'b1 : frame_count;
   assign alloc_ok = (|bank_available) && !(output_active && (alloc_frame - output_frame >= 2'd2));
