@@ -122,14 +122,16 @@ module lpc_line_writer
 
   // free banks
   // A bank is free when it holds no line that an unfinished output line can need.
-  // Before the read side starts a frame, only lines of the current input frame
-  // are kept for it.
+  // Lines of the two frames after the output frame are kept, and a tag one below
+  // it is a frame that the read side has just left. Before the read side starts a
+  // frame, only lines of the current input frame are kept for it.
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       logic [FRAME_TAG_BITS-1:0] ahead;
       ahead = bank_frame[b] - output_frame;
       if (output_active) begin
-        bank_needed[b] = (ahead == 2'd1) || ((ahead == 2'd0) && (bank_index[b] >= output_needed_index));
+        bank_needed[b] = (ahead == 2'd1) || (ahead == 2'd2)
+                         || ((ahead == 2'd0) && (bank_index[b] >= output_needed_index));
       end else begin
         bank_needed[b] = active && (bank_frame[b] == frame_count);
       end
@@ -183,7 +185,7 @@ module lpc_line_writer
   assign frame_stop = frame_open && (!accept || frame_refused);
 
   assign alloc_frame = frame_begin ? frame_count + 1'b1 : frame_count;
-  assign alloc_ok = (|bank_available) && !(output_active && (alloc_frame - output_frame >= 2'd2));
+  assign alloc_ok = |bank_available;
 
   assign last_column = 10'(line_pixels - 11'd1);
   assign column = line_begin ? '0 : line_count;
