@@ -54,8 +54,6 @@ module lpc_line_writer
   logic                       frame_done;
   logic [FRAME_TAG_BITS-1:0]  frame_count;
   logic [LINE_INDEX_BITS-1:0] next_index;
-  logic [FRAME_TAG_BITS-1:0]  last_tag;
-  logic                       last_tag_known;
   logic                       line_open;
   logic                       line_stored;
   logic [BANKS-1:0]           line_bank;
@@ -162,7 +160,7 @@ module lpc_line_writer
   // decode
   assign end_only = entry_valid && entry_frame_end && (entry_index == '1);
   assign is_pixel = entry_valid && !end_only;
-  assign frame_mark = is_pixel && (entry_frame_start || (last_tag_known && (entry_tag != last_tag)));
+  assign frame_mark = is_pixel && entry_frame_start;
   assign accept = run && !fifo_realign;
 
   // A frame that would be three ahead of the output frame is refused whole, so the
@@ -228,16 +226,7 @@ module lpc_line_writer
       frame_done <= 1'b0;
       frame_count <= '1;
       next_index <= '0;
-      last_tag <= '0;
-      last_tag_known <= 1'b0;
     end else begin
-      if (entry_valid) begin
-        last_tag <= entry_tag;
-        last_tag_known <= 1'b1;
-      end
-      if (fifo_realign) begin
-        last_tag_known <= 1'b0;
-      end
       if (frame_begin) begin
         active <= 1'b1;
         frame_open <= 1'b1;

@@ -38,6 +38,7 @@ module lpc_pix_capture
   logic [LINE_INDEX_BITS-1:0] line_index;
   logic [9:0]                 pixel_count;
   logic                       gap_pending;
+  logic                       start_lost;
   logic [FRAME_TAG_BITS-1:0]  end_tag;
 
   logic [9:0]                 last_column;
@@ -96,7 +97,7 @@ module lpc_pix_capture
     if (end_write) begin
       fifo_entry = {{PIXEL_BITS{1'b0}}, 1'b0, 1'b0, 1'b1, gap_pending, end_tag, {LINE_INDEX_BITS{1'b1}}};
     end else begin
-      fifo_entry = {pin_data, frame_begin || line_begin, frame_begin, frame_end, gap_pending,
+      fifo_entry = {pin_data, frame_begin || line_begin, frame_begin || start_lost, frame_end, gap_pending,
                     entry_tag, entry_index};
     end
   end
@@ -131,10 +132,13 @@ module lpc_pix_capture
     end
   end
 
-  // gaps and lost frame ends
+  // gaps, lost frame starts and lost frame ends
+  // The next pixel written after a dropped frame start carries the frame-start bit,
+  // so the core begins every frame that reaches it, however many were lost between.
   always_ff @(posedge clk_pix or negedge rst_pix_n) begin
     if (!rst_pix_n) begin
       gap_pending <= 1'b0;
+      start_lost <= 1'b0;
       end_pending <= 1'b0;
       end_tag <= '0;
     end else begin
@@ -142,6 +146,11 @@ module lpc_pix_capture
         gap_pending <= 1'b1;
       end else if (fifo_write) begin
         gap_pending <= 1'b0;
+      end
+      if (frame_begin && !pixel_write) begin
+        start_lost <= 1'b1;
+      end else if (pixel_write) begin
+        start_lost <= 1'b0;
       end
       if (end_write) begin
         end_pending <= 1'b0;

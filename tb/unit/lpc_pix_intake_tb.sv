@@ -669,8 +669,15 @@ module lpc_pix_intake_tb;
   end
 
   // FIFO entries as written
+  // The first pixel entry of each frame carries the frame-start bit, whether it is
+  // the frame's first pixel or the first one written after a dropped frame start.
+  logic [1:0] written_tag = '0;
+  bit         written_known = 1'b0;
+
   always @(posedge clk_pix) begin
-    if (rst_pix_n && u_intake.fifo_write && !u_intake.fifo_full) begin
+    if (!rst_pix_n) begin
+      written_known = 1'b0;
+    end else if (u_intake.fifo_write && !u_intake.fifo_full) begin
       check_entry(u_intake.fifo_entry);
     end
   end
@@ -693,9 +700,11 @@ module lpc_pix_intake_tb;
     if (pixel[15:14] != tag || pixel[13:10] != index[3:0]) begin
       fail($sformatf("entry tag %0d line %0d carries pixel %h", tag, index, pixel));
     end
-    if (line_start != (pixel[9:0] == 0) || frame_start != (line_start && index == 0)) begin
+    if (line_start != (pixel[9:0] == 0) || frame_start != (!written_known || tag != written_tag)) begin
       fail($sformatf("entry %h has line start %b frame start %b", pixel, line_start, frame_start));
     end
+    written_tag = tag;
+    written_known = 1'b1;
     if (frame_end != (int'(pixel[9:0]) == int'(settings.line_pixels) - 1
                       && int'(index) == int'(settings.frame_lines) - 1)) begin
       fail($sformatf("entry %h has frame end %b", pixel, frame_end));
@@ -974,7 +983,7 @@ module lpc_pix_intake_tb;
     end
 
     // The next frame follows at once, so its frame start is dropped as well and
-    // the core learns of the new frame from the frame tag.
+    // the core learns of the new frame from the next entry, which is marked.
     fork
       begin
         send_frame(0, 0);
