@@ -1195,6 +1195,7 @@ module lpc_tb;
   // analysis after the run
   longint started_edge[$];
   longint started_key[$];
+  int started_out[$];
   longint near_edge[$];
   longint near_key[$];
   longint done_edge[$];
@@ -1284,10 +1285,119 @@ module lpc_tb;
     return key_at(near_edge, near_key, at) < line_key(line.frame, last_reader);
   endfunction
 
+  // the number of events at or before the edge
+  function automatic int events_at(ref longint edges[$], longint at);
+    int low;
+    int high;
+    int middle;
+    low = 0;
+    high = edges.size();
+    while (low < high) begin
+      middle = (low + high) / 2;
+      if (edges[middle] <= at)
+        low = middle + 1;
+      else
+        high = middle;
+    end
+    return low;
+  endfunction
+
+  // The read side has left the frame by the edge: a line of a later frame has begun,
+  // or the frame's last line so far has ended and the east port's next line starts
+  // a frame. The caller allows for the cycles that skipping the rest takes.
+  function automatic bit read_side_past(int number, longint at);
+    int position;
+    int next;
+    output_line last;
+    position = events_at(started_edge, at);
+    if (position == 0)
+      return 1'b0;
+    if (started_key[position - 1] > line_key(number, 8191))
+      return 1'b1;
+    last = out_lines[started_out[position - 1]];
+    if (last.frame != number || !last.complete || last.last_edge > at)
+      return 1'b0;
+    next = started_out[position - 1] + 1;
+    return next >= out_lines.size() || out_lines[next].frame_start;
+  endfunction
+
+  // The read side is still on the frame or an older one: the east port's line at the
+  // edge is of such a frame, the next line goes on with that frame, and the east port
+  // has not yet reached the last 20 pixels of the line, so the predictor cannot have
+  // taken the next one.
+  function automatic bit read_side_behind(int number, longint at);
+    int position;
+    int next;
+    output_line last;
+    position = events_at(started_edge, at);
+    if (position == 0)
+      return 1'b0;
+    last = out_lines[started_out[position - 1]];
+    next = started_out[position - 1] + 1;
+    if (last.frame > number || next >= out_lines.size() || out_lines[next].frame_start)
+      return 1'b0;
+    return last.near_end_edge < 0 || last.near_end_edge > at;
+  endfunction
+
+  // The core counts the frames that it begins and refuses a frame start while the read
+  // side is still on the third newest of them, so that no frame is three ahead. A
+  // refused frame loses every line, and so does a frame whose every pixel was dropped
+  // in a core stop, which the core never sees. Frames whose start may not reach the
+  // core, or whose read side position is in doubt, are counted as maybe begun.
+  int begun_epoch = -1;
+  int begun_sure[$];
+  int begun_all[$];
+
+  function automatic void decide_begin(frame_record frame);
+    input_line first;
+    bit past;
+    bit behind;
+    bit reaches;
+    bit never;
+    int oldest;
+    if (frame.epoch != begun_epoch) begin
+      begun_epoch = frame.epoch;
+      begun_sure.delete();
+      begun_all.delete();
+    end
+    first = frame.lines[0];
+    past = 1'b1;
+    if (begun_all.size() >= 3) begin
+      oldest = begun_all[begun_all.size() - 3];
+      past = read_side_past(oldest, first.alloc_early - SLACK - longint'(frames[oldest].frame_lines) - 4);
+    end
+    behind = 1'b0;
+    if (begun_sure.size() >= 3 && first.counted && !first.first_lost_maybe && !first.lost) begin
+      oldest = begun_sure[begun_sure.size() - 3];
+      behind = read_side_behind(oldest, first.alloc_late + SLACK);
+    end
+    reaches = 1'b0;
+    never = 1'b1;
+    foreach (frame.lines[l]) begin
+      if (frame.lines[l].counted && !frame.lines[l].lost && !frame.lines[l].lost_maybe && !frame.lines[l].first_lost_maybe)
+        reaches = 1'b1;
+      if (frame.lines[l].pixels_dropped < frame.lines[l].pixels_written)
+        never = 1'b0;
+    end
+    if (verbose)
+      note($sformatf("frame %0d start: read side past %0d, behind %0d, a line reaches the core %0d, none does %0d, begun %0d of %0d sure",
+                     frame.number, past, behind, reaches, never, begun_sure.size(), begun_all.size()));
+    if ((behind && !past) || never) begin
+      foreach (frame.lines[l])
+        frame.lines[l].dropped = 1'b1;
+      return;
+    end
+    if (!past)
+      foreach (frame.lines[l])
+        frame.lines[l].dropped_maybe = 1'b1;
+    if (past && reaches && frame.accepted == ANSWER_YES)
+      begun_sure.push_back(frame.number);
+    begun_all.push_back(frame.number);
+  endfunction
+
   function automatic void decide_drop(input_line line, ref input_line earlier[$]);
     int possible;
     int certain;
-    int older;
     frame_record frame;
     frame = frames[line.frame];
     possible = 0;
@@ -1310,23 +1420,6 @@ module lpc_tb;
       line.dropped = 1'b1;
     else if (possible >= BANKS)
       line.dropped_maybe = 1'b1;
-
-    // Lines two frames ahead of the output side are dropped.
-    older = -1;
-    for (int f = frame.number - 1, seen = 0; f >= 0 && seen < 2; f--) begin
-      if (frames[f].accepted != ANSWER_NO && frames[f].epoch == frame.epoch) begin
-        seen++;
-        if (seen == 2)
-          older = f;
-      end
-    end
-    if (older >= 0 && !line.dropped) begin
-      longint at;
-      at = line.alloc_early - SLACK;
-      if (key_at(done_edge, done_key, at) < line_key(older, frames[older].frame_lines - 1) &&
-          key_at(started_edge, started_key, at) <= line_key(older, frames[older].frame_lines - 1))
-        line.dropped_maybe = 1'b1;
-    end
     line.drop_known = 1'b1;
   endfunction
 
@@ -1371,8 +1464,10 @@ module lpc_tb;
             if (window.close_late > 0.0 && window.open_early > 0.0 &&
                 line.write_time[c] >= window.close_late && line.write_time[c] <= window.open_early) begin
               certain++;
-              if (certain > PIX_FIFO_DEPTH + 2)
+              if (certain > PIX_FIFO_DEPTH + 2) begin
                 line.lost = 1'b1;
+                line.pixels_dropped++;
+              end
             end
           end
         end
@@ -1427,31 +1522,57 @@ module lpc_tb;
   function automatic bit possible_output(int f, int index, longint at);
     frame_record frame;
     frame = frames[f];
-    if (frame.accepted == ANSWER_NO || index >= frame.frame_lines || !frame.lines[index].counted)
+    if (frame.accepted == ANSWER_NO || index >= frame.frame_lines || !frame.lines[index].counted ||
+        frame.lines[index].dropped)
       return 1'b0;
     return !(frame.abandon_late_edge >= 0 && at > frame.abandon_late_edge);
   endfunction
 
-  // pair each output line with a frame by its index and out_frame_start
-  function automatic void pair_lines();
+  // Every line that the model can check, from this frame start to the next, equals
+  // the frame's lines.
+  function automatic bit run_matches(int first, int f);
+    frame_record frame;
+    frame = frames[f];
+    for (int i = first; i < out_lines.size() && (i == first || !out_lines[i].frame_start); i++) begin
+      output_line line;
+      input_line input_k;
+      logic [15:0] expected[];
+      logic [15:0] image[];
+      logic [31:0] table_copy[];
+      line = out_lines[i];
+      if (int'(line.index) >= frame.frame_lines || !frame.lines[line.index].counted)
+        return 1'b0;
+      input_k = frame.lines[line.index];
+      if (line.interrupted || !line.complete || !input_k.result_valid || input_k.result_unsure ||
+          line.pixels.size() != frame.line_pixels)
+        continue;
+      expected = new[frame.line_pixels];
+      image = frame.pixels;
+      table_copy = frame.coef_words;
+      resample_line(frame.line_pixels, frame.frame_lines, int'(line.index), input_k.result, image, table_copy, expected);
+      foreach (expected[n])
+        if (line.pixels[n] !== expected[n])
+          return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // Each output line is paired with a frame by its index and out_frame_start, in the
+  // east port's order and up to an edge, so that a frame start looks only at lines
+  // whose bank use before it has been decided.
+  int pair_next = 0;
+  int pair_current = -1;
+  int pair_last_index = -1;
+
+  function automatic void pair_lines(longint horizon);
     int current;
     int last_index;
-    current = -1;
-    last_index = -1;
-    if (verbose) begin
-      foreach (out_lines[i])
-        note($sformatf("east line %0d: index %0d start %0d flag %0d pixels %0d edges %0d..%0d%s", i,
-                       out_lines[i].index, out_lines[i].frame_start, out_lines[i].interrupted,
-                       out_lines[i].pixels.size(), out_lines[i].first_edge, out_lines[i].last_edge,
-                       out_lines[i].cut ? " cut" : ""));
-      foreach (frames[f])
-        note($sformatf("frame %0d: accepted %0d epoch %0d lines %0d abandon %0d lenient %0d start %0d", f,
-                       frames[f].accepted, frames[f].epoch, frames[f].lines_sent, frames[f].abandon_edge,
-                       frames[f].lenient, frames[f].start_edge));
-    end
-    foreach (out_lines[i]) begin
+    current = pair_current;
+    last_index = pair_last_index;
+    for (int i = pair_next; i < out_lines.size() && out_lines[i].first_edge <= horizon; i++) begin
       output_line line;
       int chosen;
+      pair_next = i + 1;
       line = out_lines[i];
       chosen = -1;
       if (line.frame_start || current < 0) begin
@@ -1460,6 +1581,15 @@ module lpc_tb;
         for (int f = current + 1; f < frames.size() && chosen < 0; f++)
           if (possible_output(f, int'(line.index), line.first_edge))
             chosen = f;
+
+        // Where the first candidate may have been dropped, the model's pixels tell
+        // which frame the east port shows.
+        if (chosen >= 0 && frames[chosen].lines[line.index].dropped_maybe && !run_matches(i, chosen))
+          for (int f = chosen + 1; f < frames.size(); f++)
+            if (possible_output(f, int'(line.index), line.first_edge) && run_matches(i, f)) begin
+              chosen = f;
+              break;
+            end
       end else begin
         if (int'(line.index) <= last_index)
           fail($sformatf("output line %0d follows line %0d in one frame", line.index, last_index));
@@ -1477,6 +1607,7 @@ module lpc_tb;
       last_index = int'(line.index);
       started_edge.push_back(line.first_edge);
       started_key.push_back(line.key);
+      started_out.push_back(i);
       if (line.near_end_edge >= 0) begin
         near_edge.push_back(line.near_end_edge);
         near_key.push_back(line.key);
@@ -1486,6 +1617,8 @@ module lpc_tb;
         done_key.push_back(line.key);
       end
     end
+    pair_current = current;
+    pair_last_index = last_index;
   endfunction
 
   function automatic void check_line(output_line line, longint previous_last);
@@ -1619,21 +1752,40 @@ module lpc_tb;
       end
     end
     find_losses();
-    pair_lines();
+    if (verbose) begin
+      foreach (out_lines[i])
+        note($sformatf("east line %0d: index %0d start %0d flag %0d pixels %0d edges %0d..%0d%s", i,
+                       out_lines[i].index, out_lines[i].frame_start, out_lines[i].interrupted,
+                       out_lines[i].pixels.size(), out_lines[i].first_edge, out_lines[i].last_edge,
+                       out_lines[i].cut ? " cut" : ""));
+      foreach (frames[f])
+        note($sformatf("frame %0d: accepted %0d epoch %0d lines %0d abandon %0d lenient %0d start %0d", f,
+                       frames[f].accepted, frames[f].epoch, frames[f].lines_sent, frames[f].abandon_edge,
+                       frames[f].lenient, frames[f].start_edge));
+    end
 
-    // bank use, in the order the lines were allocated
+    // frame starts and bank use, in the order the lines were allocated, with the
+    // east port paired up to each decision
     foreach (frames[f]) begin
+      if (frames[f].accepted == ANSWER_NO)
+        continue;
+      if (frames[f].lines[0].counted) begin
+        pair_lines(frames[f].lines[0].alloc_late + SLACK);
+        decide_begin(frames[f]);
+      end
       foreach (frames[f].lines[l]) begin
         input_line line;
         line = frames[f].lines[l];
-        if (!line.counted || frames[f].accepted == ANSWER_NO)
+        if (!line.counted)
           continue;
+        pair_lines(line.alloc_late + SLACK);
         decide_drop(line, order);
         order.push_back(line);
         if (order.size() > 4 * BANKS)
           void'(order.pop_front());
       end
     end
+    pair_lines(longint'(core_edges.size()) + 1000000);
 
     // every output line
     previous_last = -1;
