@@ -109,7 +109,8 @@
       "+test=reset_transfer +seed=11",
       "+test=registers +seed=13",
       "+test=geometry +seed=17",
-      "+test=backpressure +seed=19"
+      "+test=backpressure +seed=19",
+      "+test=frames_ahead +seed=29"
     ]
   },
   "spec": "doc/spec.rst",

@@ -4250,6 +4250,135 @@ module lpc_tb;
       fail($sformatf("%0d output lines after RUN = 0 behind line 0, expected line 0 alone", out_lines.size() - first));
   endtask
 
+  // Frame f whole, frame f + 1 cut short, then frame f + 2 whole. The read side is
+  // still on frame f when frame f + 2 begins, and frame f + 2 must keep its lines
+  // while banks are free, so all of them leave the east port unflagged.
+  task automatic short_frame_scene(int kind);
+    frame_record whole;
+    frame_record cut;
+    frame_record next;
+    int first;
+    drain(2000, 100000);
+    first = out_lines.size();
+    whole = new_frame(256, 8);
+    @(posedge clk_pix);
+    send_frame(whole);
+    cut = new_frame(256, 8);
+    case (kind)
+      // 120 pixels, and the next frame 256 cycles after the line start
+      0: begin
+        send_frame_part(cut, 0, 120);
+        pix_wait(135);
+      end
+      // line 0 whole and half of line 1
+      1: begin
+        send_frame_part(cut, 1, 128);
+        pix_wait(127);
+      end
+      // rst_pix_n for four cycles in line 0 or line 1
+      default: begin
+        fork
+          send_frame(cut);
+        join_none
+        wait_for_pixel(cut, kind - 2, 100);
+        pix_abort = 1'b1;
+        pulse_pin("pix", 4);
+        while (pix_frame_active >= 0)
+          @(posedge clk_pix);
+        pix_abort = 1'b0;
+        pix_wait(32);
+      end
+    endcase
+    next = new_frame(256, 8);
+    send_frame(next);
+    pix_wait(40);
+    drain(2000, 100000);
+
+    if (out_lines.size() - first < 8) begin
+      fail($sformatf("short frame %0d: %0d output lines, frame %0d's eight are not all there", kind,
+                     out_lines.size() - first, next.number));
+      return;
+    end
+    for (int k = 0; k < 8; k++) begin
+      output_line line;
+      line = out_lines[out_lines.size() - 8 + k];
+      if (int'(line.index) != k || line.frame_start != (k == 0) || line.interrupted || !line.complete)
+        fail($sformatf("short frame %0d: line %0d of frame %0d came out as index %0d, start %0d, flag %0d%s", kind, k,
+                       next.number, line.index, line.frame_start, line.interrupted, line.complete ? "" : ", cut"));
+    end
+  endtask
+
+  // Seven frames back to back. The east port stalls from the first pixel of the second
+  // frame's line 0 for three and a half to four and a half frame times, long enough
+  // for the intake to start four more frames.
+  task automatic stall_frames(real frame_times);
+    int starts;
+    drain(2000, 100000);
+    fork
+      traffic(128, 8, 0, 7);
+      begin
+        starts = 0;
+        while (starts < 2) begin
+          @(posedge clk_core);
+          if (out_valid === 1'b1 && out_ready === 1'b1 && out_frame_start === 1'b1)
+            starts++;
+        end
+        // a frame time is eight lines of 128 pixels and the idle cycle after them
+        ready_forced_low = 1'b1;
+        #(frame_times * real'(8 * 128 + 1) * PIX_PERIOD);
+        ready_forced_low = 1'b0;
+      end
+    join
+    pix_wait(40);
+  endtask
+
+  // The core stops in line 0 of the first of five frames and restarts in line 2 of the
+  // last. Each of the first four has one line, so the next frame start cuts it, every
+  // frame start in the stop is lost to the full FIFO and no frame end is written. The
+  // fifth frame's pixel tag then equals that of the last entry before the stop.
+  task automatic scene_lost_starts();
+    frame_record frame;
+    frame_record cut[4];
+    drain(2000, 100000);
+    foreach (cut[i])
+      cut[i] = new_frame(128, 8);
+    frame = new_frame(128, 8);
+    @(posedge clk_pix);
+    fork
+      begin
+        foreach (cut[i])
+          send_frame_part(cut[i], 1, 0);
+        send_frame(frame);
+      end
+      begin
+        wait_for_pixel(cut[0], 0, 30);
+        core_stop_begin();
+        wait_for_pixel(frame, 2, 10);
+        core_stop_end();
+      end
+    join
+    pix_wait(40);
+  endtask
+
+  // frames that reach the core while the read side is two or more frames behind,
+  // after a short frame, an east stall or a core stop
+  task automatic test_frames_ahead();
+    real stalls[4] = '{3.5, 3.8, 4.15, 4.5};
+    pix_idle_percent = 0;
+    line_gap = 0;
+    initial_reset(5);
+    bring_up(256, 8, 32'h0001_8000, 32'h3f_8000, 32'h7f_ffff, 32'd0, 32'd0, 32'd0, 32'd8192, 1'b0, 1.0);
+    for (int kind = 0; kind < 4; kind++)
+      short_frame_scene(kind);
+    set_geometry(128, 8);
+    foreach (stalls[i])
+      stall_frames(stalls[i]);
+    normal_frame(128, 8);
+    scene_lost_starts();
+    normal_frame(128, 8);
+    closing_checks();
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
@@ -4262,6 +4391,7 @@ module lpc_tb;
       "reset_alone": test_reset_alone();
       "reset_short": test_reset_short();
       "reset_transfer": test_reset_transfer();
+      "frames_ahead": test_frames_ahead();
       default: fail($sformatf("no test %s", test_name));
     endcase
   endtask
