@@ -191,6 +191,14 @@ high. out_valid and every out_* output hold their values while out_valid is high
 out_ready is low. out_ready may change in any cycle and has no effect inside the
 core. A pixel is never offered twice.
 
+out_ready may stay low for any length of time. The intake keeps taking pixels, so
+a long stall first costs input lines once every line bank is held. It then costs
+whole frames, because a frame that starts while the core has already begun the
+second frame after the one that the read side is working on is dropped and has no
+output line. Output lines that need a dropped line are flagged, and a line whose
+own input line was dropped is skipped (specification, sections Line banks and the
+line store, and Output lines).
+
 The cycle in which an output line begins is not fixed. Even when the input of a line
 is ready, the east port may stay idle for some cycles before its first pixel, also
 between lines that run back to back. Only the line time limit in the specification

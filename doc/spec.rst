@@ -169,7 +169,9 @@ Each FIFO entry is 34 bits: the pixel, line start, frame start, frame end, a gap
 bit, a 2-bit frame tag and the 12-bit line index. The frame tag counts frames
 modulo 4 in clk_pix. The gap bit says that at least one
 pixel was dropped, because the FIFO was full, between this entry and the previous
-written one. When the last pixel of a frame is itself dropped, the pixel side
+written one. When the first pixel of a frame is dropped, the next pixel written
+carries the frame-start bit, so every frame that reaches the core starts with a
+frame-start entry. When the last pixel of a frame is itself dropped, the pixel side
 writes a frame-end entry with line index 4095 and no pixel as soon as there is room.
 The pending frame end also crosses to the core as a level of its own, synchronized
 in three stages on the free clock like the FIFO pointers. Room never comes when
@@ -201,6 +203,19 @@ and pixel 2w+1 in bits 31:16 of word w. A bank is chosen when the line's first
 entry is taken from the FIFO: the lowest-numbered free bank. A bank is free when it
 holds no line, or holds a line that no unfinished output line can still need. If
 no bank is free the line is dropped, and all its pixels are discarded.
+
+The intake may also run at most two frames ahead of the read side. The output frame
+is the frame that the read side is working on. The read side leaves it once the
+frame's last produced line has been fetched and taken by the predictor, and the
+lines after that one have been skipped. The predictor takes a line only after it
+has issued every pixel of the line before, so by then the east port has taken all
+but at most 16 pixels of that line. A frame that starts while the intake has
+already begun the second frame after the output frame is dropped whole, and none of
+its lines is stored. Lines of the output frame and of the two frames after it share
+the banks by the rule above. For example, when the east port stalls in line 0 of
+frame 1, frames 2 and 3 are begun and lose their lines once every bank is held,
+frames 4 and later are dropped whole, and the first frame that starts after the
+read side has left frame 1 is taken again.
 
 Each bank carries the line's status: frame tag, index, present, complete,
 damaged, and the filter result of that line once it is known. A line is damaged
@@ -239,7 +254,7 @@ Output lines
 Output line k of a frame is produced when input line k of that frame is present.
 Otherwise line k is skipped, and the index sequence on out_line_index shows the
 gap. Output lines are produced in index order within each frame, and frames in
-order.
+order. A frame that was dropped whole has no output line.
 
 Output line k uses input lines k + t - 1 for t = 0 .. 3, each clamped to
 0 .. FRAME_LINES - 1, and the filter result of input line k. Its first fetch may
@@ -689,8 +704,8 @@ their signals. The signals between the groups mean the following.
    * - output_active, output_frame, output_needed_index
      - core
      - once output_active, lines of output_frame below output_needed_index and
-       lines of older frames are no longer needed, and lines of output_frame + 2
-       are dropped
+       lines of older frames are no longer needed, and lines of the two frames
+       after output_frame are kept
    * - stop_hold, output_busy
      - free
      - start no output line; an output line or its pixels are still on their way
@@ -703,9 +718,12 @@ their signals. The signals between the groups mean the following.
      - one coefficient word to write; only while the core holds RUN = 0
 
 Frame tags in the core are the core's own count of frames, modulo 4, and not the
-pixel side's. The intake starts a new frame on a frame-start entry, or on an entry
-whose pixel-side frame tag differs from the current frame's, which shows that the
-frame start was lost. Filter results carry the pixel side's tag and index, and the
+pixel side's. The intake starts a new frame on a frame-start entry, unless its count
+is already output_frame + 2, and then it refuses the frame whole. The count
+therefore stays within output_frame to output_frame + 2, and a bank tag of
+output_frame - 1 can only be a frame that the read side has just left. Every tag
+comparison in the intake and the line select is exact, however long the east port
+stalls. Filter results carry the pixel side's tag and index, and the
 intake copies a result only into the bank that it is writing at the time.
 
 The read path finishes a frame when each of its lines has been produced or skipped.
