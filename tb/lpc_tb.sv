@@ -1304,7 +1304,8 @@ module lpc_tb;
 
   // The read side has left the frame by the edge: a line of a later frame has begun,
   // or the frame's last line so far has ended and the east port's next line starts
-  // a frame. The caller allows for the cycles that skipping the rest takes.
+  // a frame. The caller allows for the cycles that skipping the rest takes, which a
+  // core stop in the meantime can put off.
   function automatic bit read_side_past(int number, longint at);
     int position;
     int next;
@@ -1317,6 +1318,10 @@ module lpc_tb;
     last = out_lines[started_out[position - 1]];
     if (last.frame != number || !last.complete || last.last_edge > at)
       return 1'b0;
+    foreach (stops[w])
+      if (edge_after(stops[w].close_early) <= last.last_edge + longint'(frames[number].frame_lines) + SLACK &&
+          (stops[w].open_late == 0.0 || edge_after(stops[w].open_late) >= last.first_edge))
+        return 1'b0;
     next = started_out[position - 1] + 1;
     return next >= out_lines.size() || out_lines[next].frame_start;
   endfunction
