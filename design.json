@@ -110,7 +110,7 @@
       "+test=registers +seed=13",
       "+test=geometry +seed=17",
       "+test=backpressure +seed=19",
-      "+test=cut_frame +seed=31"
+      "+test=repairs +seed=31"
     ]
   },
   "spec": "doc/spec.rst",

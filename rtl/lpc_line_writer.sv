@@ -54,8 +54,6 @@ module lpc_line_writer
   logic                       frame_done;
   logic [FRAME_TAG_BITS-1:0]  frame_count;
   logic [LINE_INDEX_BITS-1:0] next_index;
-  logic [FRAME_TAG_BITS-1:0]  last_tag;
-  logic                       last_tag_known;
   logic                       line_open;
   logic                       line_stored;
   logic [BANKS-1:0]           line_bank;
@@ -77,6 +75,8 @@ module lpc_line_writer
   logic                       end_only;
   logic                       is_pixel;
   logic                       frame_mark;
+  logic [FRAME_TAG_BITS-1:0]  frame_ahead;
+  logic                       frame_refused;
   logic                       accept;
   logic                       frame_begin;
   logic                       pixel_taken;
@@ -120,14 +120,16 @@ module lpc_line_writer
 
   // free banks
   // A bank is free when it holds no line that an unfinished output line can need.
-  // Before the read side starts a frame, only lines of the current input frame
-  // are kept for it.
+  // Lines of the two frames after the output frame are kept, and a tag one below
+  // it is a frame that the read side has just left. Before the read side starts a
+  // frame, only lines of the current input frame are kept for it.
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       logic [FRAME_TAG_BITS-1:0] ahead;
       ahead = bank_frame[b] - output_frame;
       if (output_active) begin
-        bank_needed[b] = (ahead == 2'd1) || ((ahead == 2'd0) && (bank_index[b] >= output_needed_index));
+        bank_needed[b] = (ahead == 2'd1) || (ahead == 2'd2)
+                         || ((ahead == 2'd0) && (bank_index[b] >= output_needed_index));
       end else begin
         bank_needed[b] = active && (bank_frame[b] == frame_count);
       end
@@ -158,10 +160,15 @@ module lpc_line_writer
   // decode
   assign end_only = entry_valid && entry_frame_end && (entry_index == '1);
   assign is_pixel = entry_valid && !end_only;
-  assign frame_mark = is_pixel && (entry_frame_start || (last_tag_known && (entry_tag != last_tag)));
+  assign frame_mark = is_pixel && entry_frame_start;
   assign accept = run && !fifo_realign;
-  assign frame_begin = accept && frame_mark;
-  assign pixel_taken = accept && is_pixel && (frame_open || frame_mark);
+
+  // A frame that would be three ahead of the output frame is refused whole, so the
+  // count never runs more than two frames ahead and the 2-bit tags never alias.
+  assign frame_ahead = frame_count - output_frame;
+  assign frame_refused = frame_mark && (frame_ahead == 2'd2);
+  assign frame_begin = accept && frame_mark && !frame_refused;
+  assign pixel_taken = accept && is_pixel && !frame_refused && (frame_open || frame_mark);
   assign line_begin = pixel_taken
                       && (frame_begin || entry_line_start || (entry_index != line_index) || !line_open);
   assign end_taken = accept && end_only && frame_open;
@@ -173,10 +180,10 @@ module lpc_line_writer
   // arrives later finds the frame closed and is dropped.
   assign fifo_idle = end_pending && !fifo_pop && !entry_valid;
   assign end_assumed = accept && frame_open && fifo_idle && (&idle_history);
-  assign frame_stop = frame_open && !accept;
+  assign frame_stop = frame_open && (!accept || frame_refused);
 
   assign alloc_frame = frame_begin ? frame_count + 1'b1 : frame_count;
-  assign alloc_ok = (|bank_available) && !(output_active && (alloc_frame - output_frame >= 2'd2));
+  assign alloc_ok = |bank_available;
 
   assign last_column = 10'(line_pixels - 11'd1);
   assign column = line_begin ? '0 : line_count;
@@ -219,16 +226,7 @@ module lpc_line_writer
       frame_done <= 1'b0;
       frame_count <= '1;
       next_index <= '0;
-      last_tag <= '0;
-      last_tag_known <= 1'b0;
     end else begin
-      if (entry_valid) begin
-        last_tag <= entry_tag;
-        last_tag_known <= 1'b1;
-      end
-      if (fifo_realign) begin
-        last_tag_known <= 1'b0;
-      end
       if (frame_begin) begin
         active <= 1'b1;
         frame_open <= 1'b1;
