@@ -14,30 +14,20 @@ The block comes in two speed grades, built from one RTL and one flow,
 the supply pins, so one footprint serves either. Their hand-off LEF files agree
 on all 500 pins, and these are the pins of releases 1.1 and 1.2. The power grid
 step draws the supply straps and pins out to the die edges itself, so there is
-no supply ECO. ``lpc``'s layout is that of release 1.3, which make builds from
-commit d7292ae's flow. From release 1.4 the 100 MHz grade is the ECO
-``lpc100_eco1``, which changes only the ID register on ``lpc100``'s release 1.3
-layout (section ID code).
+no supply ECO. Release 1.7 lays out every level anew from the RTL.
 
 From release 1.5 the block also comes as ``lpc5``, a derivative with five taps in
 each direction, seven line banks and three coefficient macros, at 82.5 MHz with
 ``lpc``'s constraints. It has the same signal pins on the same sides and in the
 same order, but its own outline, pin positions and supply pins, so it needs a
 slot of its own (section Placement and pins). Software tells it apart by the ID
-register. From release 1.6 the 5-tap block ships as ``lpc5_eco1``, a revision of
-``lpc5`` made in metal alone, with the same footprint, pins, abstract and ID
-(section Revision lpc5_eco1). Apart from figures measured on a layout, what this
-page says of ``lpc5`` holds for ``lpc5_eco1`` unless the revision is named.
+register. ``lpc5`` carries spare cells for later changes made in metal alone.
 
-Every figure on this page names the run or report that gave it. Power, current,
-drop, slack and clock arrival come from the sign-off run of each grade on its
-release 1.3 layout, the tree figures from make clock-trees on the same layouts.
-Where a figure differs between the grades, both are given. The ``lpc100`` figures
-are those of the layout that the ECO starts from, and the ECO's own figures, which
-its record run measured on the layout of commit 1e58a5e, are in the run record of
-the ECO. The ``lpc5`` figures come from its recorded sign-off run (run record
-"lpc5: sign-off of the layout") and from make clock-trees on the same layout,
-which is release 1.5's. The figures of ``lpc5_eco1`` are not on this page yet.
+Every figure on this page names the run or report that gave it. Figures measured on
+a layout come from the sign-off runs of release 1.7 where the paragraph says so,
+and otherwise from the runs of the release 1.3, 1.5 and 1.6 layouts that they name,
+whose RTL release 1.7 repaired (runs/rtl_repairs.rst). The sign-off figures of
+release 1.7 are in the README and runs/release_1_7.rst.
 
 
 Hand-off views
@@ -55,21 +45,13 @@ own, and make reads them back one corner a session as the chip will.
      - Written by
    * - ``lpc``, 82.5 MHz
      - build/lpc/handoff/
-     - make handoff, from the release 1.3 layout
-   * - ``lpc100_eco1``, 100 MHz
-     - build/lpc100_eco1/handoff/
-     - make handoff-lpc100_eco1, from the ECO layout
-   * - ``lpc100`` of release 1.3
+     - make handoff
+   * - ``lpc100``, 100 MHz
      - build/lpc100/handoff/
-     - make handoff-lpc100, from the layout that the ECO starts from. These
-       views read ID 0x4C504301, the code of ``lpc``, and are superseded.
-   * - ``lpc5_eco1``, 5 taps, 82.5 MHz
-     - build/lpc5_eco1/handoff/
-     - make handoff-lpc5_eco1, from the ECO layout
-   * - ``lpc5`` of release 1.6
+     - make handoff-lpc100
+   * - ``lpc5``, 5 taps, 82.5 MHz
      - build/lpc5/handoff/
-     - make handoff-lpc5, from the layout that the ECO starts from. These views
-       lack the refusal of a write to a missing macro and are superseded.
+     - make handoff-lpc5
 
 The run records stay with the block's repository under runs/, with one row each
 in runs/README.rst.
@@ -91,7 +73,7 @@ in runs/README.rst.
        whole outline on every layer up to met4, and on met5 everywhere but over
        the supply pins
      - the level's final layout, one footprint for ``lpc`` and ``lpc100`` and
-       another for ``lpc5`` and ``lpc5_eco1``
+       another for ``lpc5``
    * - lpc.v
      - final netlist of the routed block, scan chains stitched
      - the level's final layout
@@ -147,7 +129,7 @@ pin centres in um from the block's south-west corner (hand-off LEF of each level
      - Pins
      - Layer
      - ``lpc``, ``lpc100`` (um)
-     - ``lpc5``, ``lpc5_eco1`` (um)
+     - ``lpc5`` (um)
    * - west
      - rst_pix_n, clk_pix, pix_frame_start, pix_line_start, pix_valid,
        pix_data[15:0], at the intake in the south band
@@ -257,12 +239,12 @@ east die edge (x = 0 to 2090 um, or to 2280 um on ``lpc5``) and is one pin shape
      - 20, lower edges from y = 42.14 to 2892.14 um at a 150 um pitch
      - two at y = 1143.30 um, from x = 41.76 to 643.36 and from 1091.76 to
        1993.36 um
-   * - ``lpc5``, ``lpc5_eco1``
+   * - ``lpc5``
      - vccd1
      - 21, lower edges from y = 117.14 to 3117.14 um at a 150 um pitch
      - one at y = 647.33 um from x = 5.06 to 868.36 um, and two at
        y = 2156.50 um, from x = 116.76 to 868.36 and from 1316.76 to 1918.36 um
-   * - ``lpc5``, ``lpc5_eco1``
+   * - ``lpc5``
      - vssd1
      - 21, lower edges from y = 42.14 to 3042.14 um at a 150 um pitch
      - two at y = 1143.30 um and two at y = 1639.70 um, each pair from
@@ -340,7 +322,7 @@ ir/NET.current.csv):
 The largest current at one end is about a third of what a 1.6 um met5 strap may
 carry (16.3 mA by the technology LEF's DCCURRENTDENSITY). With one edge fed, that
 edge carries all 67, 74 or 81 mA, and the drop has not been measured for that
-case. The feed points of ``lpc5`` and ``lpc5_eco1`` are listed in
+case. The feed points of ``lpc5`` are listed in
 signoff/lpc5_sources.toml, 21 pin ends per rail on each edge, and those of the
 other levels in signoff/lpc_sources.toml.
 
@@ -385,7 +367,7 @@ The five clocks are asynchronous to each other in the functional mode.
      - At the chip level
      - Port budgets count from
    * - clk_core
-     - 12.121 on ``lpc``, ``lpc5`` and ``lpc5_eco1``, 10.000 on ``lpc100``
+     - 12.121 on ``lpc`` and ``lpc5``, 10.000 on ``lpc100``
      - never stopped, since the block stops its core logic itself behind a root
        gate on CONTROL.STOP
      - mean arrival
@@ -659,7 +641,7 @@ cells and nets and 10% on the SRAMs' own arcs.
    * - scan controls
      - scan_en, scan_mode
      - clk_core
-     - 2.424 on ``lpc``, ``lpc5`` and ``lpc5_eco1``, 2.000 on ``lpc100``
+     - 2.424 on ``lpc`` and ``lpc5``, 2.000 on ``lpc100``
      -
      - mean
 
@@ -792,7 +774,7 @@ soft reset for the other four domains.
      - Reported in STATUS
    * - rst_core_n
      - clk_core
-     - 4 cycles, 48.5 ns on ``lpc``, ``lpc5`` and ``lpc5_eco1``, 40 ns on
+     - 4 cycles, 48.5 ns on ``lpc`` and ``lpc5``, 40 ns on
        ``lpc100``
      - SOFT_RESET.CORE, bit 0
      - CORE_RESET, bit 1
@@ -851,7 +833,7 @@ Bring-up
    macro in bits 9:8 and phase 0, then write COEF_DATA 256 times, once for each
    phase. The phase field counts itself. Macro m holds tap 2m in bits 15:0 and
    tap 2m + 1 in bits 31:16. The 4-tap levels have macros 0 and 1, and ``lpc5``
-   and ``lpc5_eco1`` also have macro 2, whose bits 31:16 are written as 0.
+   also has macro 2, whose bits 31:16 are written as 0.
 6. Poll STATUS until SETTINGS_BUSY is 0, then set CONTROL.RUN. The corrector
    starts at the next frame start.
 
@@ -862,7 +844,7 @@ the cause has gone. To change settings later, clear RUN and wait for
 SETTINGS_BUSY to return to 0. The geometry may change only while no frame is
 arriving at the pixel pins, which means between scans.
 
-One refusal does not go away. On ``lpc5_eco1`` a COEF_DATA write to a macro that
+One refusal does not go away. On ``lpc5`` a COEF_DATA write to a macro that
 the level does not have (macro field 3) ends with reg_error in the cycle after
 the request, however often it is sent. COEF_INDEX keeps the field, so a repeat is
 refused again, and a driver that repeats a refused load until it is accepted
@@ -896,7 +878,7 @@ therefore gives a different filter on ``lpc100``, and four settings must be scal
 to keep the same behaviour for the same stage. MAX_AGE, GAIN_PITCH and GAIN_D grow
 by 100/82.5, and GAIN_V shrinks by 82.5/100. Every other setting keeps its value.
 Software reads the grade in ID bits 3:0 and loads the column of the table below
-that belongs to it, 1 for ``lpc``, ``lpc5`` and ``lpc5_eco1`` and 2 for
+that belongs to it, 1 for ``lpc`` and ``lpc5`` and 2 for
 ``lpc100``. The 5-tap levels count the same core cycles as ``lpc`` and take
 ``lpc``'s column.
 
@@ -982,15 +964,11 @@ which chooses the coefficient layout.
      - 1, 82.5 MHz
      - 0, 4 taps
      - 0x4C504301
-   * - ``lpc100_eco1``
+   * - ``lpc100``
      - 2, 100 MHz
      - 0, 4 taps
      - 0x4C504302
    * - ``lpc5``
-     - 1, 82.5 MHz
-     - 1, 5 taps
-     - 0x4C504311
-   * - ``lpc5_eco1``
      - 1, 82.5 MHz
      - 1, 5 taps
      - 0x4C504311
@@ -1011,7 +989,7 @@ which chooses the coefficient layout.
      - macros 0 and 1 as for derivative 0, and tap 4 in bits 15:0 of macro 2,
        whose bits 31:16 are written as 0 and never read
 
-For example, ``lpc5`` and ``lpc5_eco1`` read 0x4C504311. Software loads ``lpc``'s filter settings
+For example, ``lpc5`` reads 0x4C504311. Software loads ``lpc``'s filter settings
 for grade 1 and writes 768 COEF_DATA words, 256 for each macro, with tap 4 of
 phase p in bits 15:0 of word p of macro 2. Grade values other than 1 and 2 and
 derivative values other than 0 and 1 are not used.
@@ -1023,53 +1001,24 @@ load ``lpc100``'s settings on ``lpc5``, which runs at 82.5 MHz. Its MAX_AGE of
 1,818 cycles would then last 22 us in place of 18.2 us, and samples that should
 be flagged as stale would be used.
 
-``lpc100`` reads 0x4C504302 from release 1.4, where its layout is the routed
-database of release 1.3 with one ECO (``lpc100_eco1``) that changes only the
-logic in front of reg_rdata bits 1 and 0. Release 1.3's ``lpc100`` reads
-0x4C504301, the code of ``lpc``, so software on a chip built from its views would
-load ``lpc``'s settings on the fast grade. Those views are superseded by the
-ECO's. On a chip that still carries release 1.3's ``lpc100``, the grade must come
-from the chip's clock plan, since the ID cannot tell.
-
-From release 1.5 each level's design description sets ID bits 7:0 (specification,
-section Where the code comes from), and no patch is applied to the RTL. The ECO's
-description sets 0x02, and ``lpc100`` itself still builds the release 1.3
-database with 0x01, which the ECO starts from. make signoff compares the final
-DEFs of ``lpc`` and ``lpc100_eco1`` with those of release 1.4 by sha256 and fails
-on any difference, so the chip keeps the released layouts of both.
+``lpc100`` of release 1.3 reads 0x4C504301, the code of ``lpc``. On a chip that
+still carries it, the grade must come from the chip's clock plan, since the ID
+cannot tell. From release 1.4 ``lpc100`` reads 0x4C504302 (through ECO
+``lpc100_eco1`` up to release 1.6, and from its own design description in release
+1.7).
 
 
-Revision lpc5_eco1
-==================
+Writes to a missing macro on lpc5
+=================================
 
-``lpc5_eco1`` is ``lpc5`` with one change of function, made in metal alone on
-spare cells that the release 1.6 layout of ``lpc5`` carries (specification,
-sections Spare cells of lpc5 and Metal-only revision lpc5_eco1). A COEF_DATA
-write to macro field 3, which names no macro on the 5-tap block, ends with
-reg_error in the cycle after the request, starts no core access, writes nothing
-and leaves COEF_INDEX as it was. On ``lpc5`` the same write is acknowledged
-without error, writes nothing and steps the phase field. Every other answer at
-the pins and in the registers is that of ``lpc5``.
-
-The layout is the base's with three spare cells connected and, in the trial on
-the base, nine nets routed again on met1 to met4. make checks the base's final
-DEF against the sha256 recorded for release 1.6 before the ECO starts. No cell is
-added, removed, resized or moved, and the ports, clock trees, pins, pin order,
-outline and the met5 and via4 shapes are those of the base, which the ECO's
-sign-off holds as frozen. The hand-off LEF is therefore ``lpc5``'s footprint, and
-``lpc5_eco1`` drops into ``lpc5``'s slot with the same pin positions, supply pins
-and feed points. The spare cells left the pins of release 1.5 where they were,
-and the hand-off LEF of the release 1.6 base gives the positions of section
-Placement and pins. make signoff compares the LEF files of ``lpc5_eco1`` and
-``lpc5`` and fails if the outline or any pin shape differs. The views are written
-to build/lpc5_eco1/handoff/ under the usual file names and replace those of
-``lpc5``.
-
-The ID stays 0x4C504311, so software cannot tell ``lpc5_eco1`` from ``lpc5`` by
-ID, and it need not. A driver that takes the number of macros from ID bits 7:4
-never writes field 3 and runs unchanged on both. A driver that checks reg_error
-after every load sees the refusal on ``lpc5_eco1`` only, and should treat it as a
-fault of its own table rather than repeat the write (section Bring-up).
+On ``lpc5`` a COEF_DATA write to macro field 3, which names no macro on the 5-tap
+block, ends with reg_error in the cycle after the request, starts no core access,
+writes nothing and leaves COEF_INDEX as it was. Releases 1.6 (ECO ``lpc5_eco1``)
+and 1.7 answer so; ``lpc5`` of release 1.5 acknowledged the write without error
+and stepped the phase field. A driver that takes the number of macros from ID bits
+7:4 never writes field 3. A driver that checks reg_error after every load should
+treat the refusal as a fault of its own table rather than repeat the write
+(section Bring-up).
 
 
 Scan
