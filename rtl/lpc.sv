@@ -145,8 +145,14 @@ module lpc
 
   // register port
   settings_t         settings;
-  logic [10:0]       static_line_pixels;
-  logic [11:0]       static_frame_lines;
+  logic              geometry_toggle;
+  logic [10:0]       held_line_pixels;
+  logic [11:0]       held_frame_lines;
+  logic              geometry_ack;
+  logic              reg_geometry_hold;
+  logic              reg_geometry_echo;
+  logic              pix_geometry_hold;
+  logic              pix_geometry_echo;
   logic              coef_write;
   logic [9:0]        coef_index;
   logic [31:0]       coef_data;
@@ -167,8 +173,14 @@ module lpc
     .reg_error         (reg_error),
     .reg_rdata         (reg_rdata),
     .soft_reset        (soft_reset),
-    .static_line_pixels(static_line_pixels),
-    .static_frame_lines(static_frame_lines),
+    .geometry_toggle   (geometry_toggle),
+    .held_line_pixels  (held_line_pixels),
+    .held_frame_lines  (held_frame_lines),
+    .geometry_ack      (geometry_ack),
+    .reg_geometry_hold (reg_geometry_hold),
+    .reg_geometry_echo (reg_geometry_echo),
+    .pix_geometry_hold (pix_geometry_hold),
+    .pix_geometry_echo (pix_geometry_echo),
     .pix_in_reset      (~rst_pix_sync_n),
     .ifm_in_reset      (~rst_ifm_sync_n),
     .xfer_in_reset     (~rst_xfer_sync_n),
@@ -233,8 +245,14 @@ module lpc
     .pix_valid          (pix_valid),
     .pix_line_start     (pix_line_start),
     .pix_frame_start    (pix_frame_start),
-    .static_line_pixels (static_line_pixels),
-    .static_frame_lines (static_frame_lines),
+    .geometry_toggle    (geometry_toggle),
+    .held_line_pixels   (held_line_pixels),
+    .held_frame_lines   (held_frame_lines),
+    .geometry_ack       (geometry_ack),
+    .reg_geometry_hold  (reg_geometry_hold),
+    .reg_geometry_echo  (reg_geometry_echo),
+    .pix_geometry_hold  (pix_geometry_hold),
+    .pix_geometry_echo  (pix_geometry_echo),
     .clk_free           (clk_core),
     .clk_core           (clk_core_gated),
     .rst_core_n         (rst_core_sync_n),

@@ -1,5 +1,5 @@
 // Pixel side of the intake on clk_pix. Pins are registered, then counted into
-// lines and frames with the static geometry, and each counted pixel is written to
+// lines and frames with its own geometry, and each counted pixel is written to
 // the FIFO one edge later, or dropped with a gap mark when the FIFO is full. The
 // same edge flips the line-start toggle and holds the line's index and frame tag.
 // A frame end whose last pixel was dropped stays pending until it can be written,
@@ -13,8 +13,9 @@ module lpc_pix_capture
   input  logic                       pix_valid,
   input  logic                       pix_line_start,
   input  logic                       pix_frame_start,
-  input  logic [10:0]                static_line_pixels,
-  input  logic [11:0]                static_frame_lines,
+  input  logic [10:0]                line_pixels,
+  input  logic [11:0]                frame_lines,
+  output logic                       geometry_free,
 
   input  logic                       fifo_full,
   output logic                       fifo_write,
@@ -72,8 +73,8 @@ module lpc_pix_capture
   end
 
   // line and frame counting
-  assign last_column = 10'(static_line_pixels - 11'd1);
-  assign last_line = static_frame_lines - 12'd1;
+  assign last_column = 10'(line_pixels - 11'd1);
+  assign last_line = frame_lines - 12'd1;
 
   assign frame_begin = pin_valid && pin_frame_start;
   assign line_begin = pin_valid && pin_line_start && !pin_frame_start && in_frame
@@ -83,6 +84,7 @@ module lpc_pix_capture
   assign take = frame_begin || line_begin || pixel_next;
   assign line_end = pixel_next && (pixel_count == last_column);
   assign frame_end = line_end && (line_index == last_line);
+  assign geometry_free = frame_begin || !in_frame;
 
   assign entry_index = frame_begin ? '0 : (line_begin ? line_index + 1'b1 : line_index);
   assign entry_tag = frame_begin ? frame_tag + 1'b1 : frame_tag;

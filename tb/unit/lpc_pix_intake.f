@@ -6,6 +6,8 @@ rtl/lpc_pkg.sv
 rtl/lpc_sync.sv
 rtl/lpc_reset_sync.sv
 rtl/lpc_clock_gate.sv
+rtl/lpc_toggle_hold.sv
+rtl/lpc_toggle_receive.sv
 rtl/lpc_timebase.sv
 rtl/lpc_pix_fifo.sv
 rtl/lpc_ifm_capture.sv
