@@ -1043,10 +1043,43 @@ module lpc_gates_tb;
     .q          (ifm_storage)
   );
 
+  // The pixel side's two geometry copies have no reset, so their watches run
+  // through pixel resets.
+  lpc_gate_watch #(.WIDTH(23)) u_watch_geometry_sent (
+    .clk        (clk_reg),
+    .rst_n      (dut.rst_reg_sync_n),
+    .active     (1'b1),
+    .enable     (dut.u_reg_port.u_geometry_gate.enable),
+    .test_enable(scan_mode),
+    .d          ({dut.u_reg_port.control.line_pixels, dut.u_reg_port.control.frame_lines}),
+    .q          ({dut.u_reg_port.held_line_pixels, dut.u_reg_port.held_frame_lines})
+  );
+
+  lpc_gate_watch #(.WIDTH(23)) u_watch_geometry_next (
+    .clk        (clk_pix),
+    .rst_n      (1'b1),
+    .active     (1'b1),
+    .enable     (dut.u_pix_intake.u_geometry_next_gate.enable),
+    .test_enable(scan_mode),
+    .d          ({dut.held_line_pixels, dut.held_frame_lines}),
+    .q          ({dut.u_pix_intake.next_line_pixels, dut.u_pix_intake.next_frame_lines})
+  );
+
+  lpc_gate_watch #(.WIDTH(23)) u_watch_geometry (
+    .clk        (clk_pix),
+    .rst_n      (1'b1),
+    .active     (1'b1),
+    .enable     (dut.u_pix_intake.u_geometry_gate.enable),
+    .test_enable(scan_mode),
+    .d          ({dut.u_pix_intake.next_line_pixels, dut.u_pix_intake.next_frame_lines}),
+    .q          ({dut.u_pix_intake.line_pixels, dut.u_pix_intake.frame_lines})
+  );
+
   function automatic int watch_errors();
     return u_watch_sent.errors + u_watch_settings.errors + u_watch_coef.errors + u_watch_answer.errors +
            u_watch_record.errors + g_watch_table[0].u_watch.errors + g_watch_table[1].u_watch.errors +
-           u_watch_pix.errors + u_watch_ifm.errors;
+           u_watch_pix.errors + u_watch_ifm.errors
+           + u_watch_geometry_sent.errors + u_watch_geometry_next.errors + u_watch_geometry.errors;
   endfunction
 
   // resets, each held for the specification's four cycles of its clock
@@ -1373,6 +1406,77 @@ module lpc_gates_tb;
     drain();
   endtask
 
+  // A reg reset in the middle of a frame changes nothing on the pixel side. The
+  // frame keeps the geometry it started with, so its frame end is written with its
+  // last pixel, although the port sends the reset geometry and then a new one while
+  // the frame runs. The next frame is counted with the new geometry. RUN is 0 for
+  // the cut frame, so that only the pixel side sees it.
+  bit          watch_entries = 1'b0;
+  int          entry_starts = 0;
+  int          entry_ends = 0;
+  logic [33:0] entry_end;
+
+  always @(posedge clk_pix) begin
+    if (watch_entries && dut.u_pix_intake.fifo_write && !dut.u_pix_intake.fifo_full) begin
+      if (dut.u_pix_intake.fifo_entry[17]) begin
+        entry_starts++;
+      end
+      if (dut.u_pix_intake.fifo_entry[15]) begin
+        entry_ends++;
+        entry_end = dut.u_pix_intake.fifo_entry;
+      end
+    end
+  end
+
+  task automatic test_reg_reset();
+    frame_record frame;
+    frame_record next;
+    logic [33:0] expected_end;
+    note("test reg reset in the middle of a frame");
+    drain();
+    control(1'b0, 1'b0);
+    settle_settings("RUN = 0 for the cut frame");
+    configure(256, 8, 2.0, 1.0);
+    settle_settings("geometry of the cut frame");
+    frame = new(256, 8, 1'b0);
+    entry_starts = 0;
+    entry_ends = 0;
+    watch_entries = 1'b1;
+    fork
+      send_frame(frame, 1'b0);
+      begin
+        int line_starts;
+        line_starts = 0;
+        while (line_starts < 3) begin
+          @(posedge clk_pix);
+          if (pix_valid === 1'b1 && pix_line_start === 1'b1) begin
+            line_starts++;
+          end
+        end
+        repeat (98) @(posedge clk_pix);
+        reset_reg(4);
+        @(posedge dut.rst_reg_sync_n);
+        settle_settings("reset settings in the middle of the frame");
+        write_setting(REG_X_ORIGIN, STAGE_X);
+        configure(128, 4, 2.0, 1.0);
+        settle_settings("new geometry in the middle of the frame");
+      end
+    join
+    watch_entries = 1'b0;
+    expected_end = {frame.pixels[7 * 256 + 255], 1'b0, 1'b0, 1'b1, 1'b0, frame.tag, 12'd7};
+    if (entry_starts != 8 || entry_ends != 1 || entry_end !== expected_end) begin
+      fail($sformatf("frame cut by a reg reset: %0d line starts and %0d frame ends written, last end %h, expected 8, 1 and %h",
+                     entry_starts, entry_ends, entry_end, expected_end));
+    end
+    control(1'b1, 1'b0);
+    settle_settings("RUN = 1 after the reg reset");
+    next = new(128, 4, 1'b1);
+    send_frame(next, 1'b0);
+    drain();
+    note($sformatf("geometry loads so far: %0d held, %0d arrived, %0d taken into use",
+                   u_watch_geometry_sent.loads, u_watch_geometry_next.loads, u_watch_geometry.loads));
+  endtask
+
   // scan_mode opens every gate: with the enables low, each watched group must
   // still follow its D on every edge of its clock.
   task automatic test_scan();
@@ -1453,6 +1557,9 @@ module lpc_gates_tb;
     end
     if (test_name == "all" || test_name == "first_core") begin
       test_first_core();
+    end
+    if (test_name == "all" || test_name == "reg_reset") begin
+      test_reg_reset();
     end
     if (test_name == "all" || test_name == "scan") begin
       test_scan();
