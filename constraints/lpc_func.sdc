@@ -146,12 +146,13 @@ set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
 set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk_core] -to [get_clocks clk_reg]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
 
-# Geometry, which is static while RUN is 0, and the pixel soft reset into the
-# pixel side's reset synchronizer
+# Geometry toggle with its held data, held-in-reset level and echo, and the
+# pixel soft reset into the pixel side's reset synchronizer
 set_max_delay -ignore_clock_latency $pix_period -from [get_clocks clk_reg] -to [get_clocks clk_pix]
 set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_pix]
 
-# Pixel side in reset, a level into a clk_reg synchronizer
+# Geometry acknowledge toggle, held-in-reset level and echo, and the pixel side
+# in reset, each into a clk_reg synchronizer
 set_max_delay -ignore_clock_latency $pix_period -from [get_clocks clk_pix] -to [get_clocks clk_reg]
 set_false_path -hold -from [get_clocks clk_pix] -to [get_clocks clk_reg]
 

@@ -39,7 +39,10 @@ from = ["u_core_stop.stopped", "u_reg_port.stop_request",
         "u_reg_port.access_toggle", "u_reg_port.settings_toggle",
         "u_reg_port.u_core.answer_toggle", "u_reg_port.u_core.settings_ack_toggle",
         "u_reg_port.u_hold.hold", "u_reg_port.u_hold.echo",
-        "u_reg_port.u_core.u_hold.hold", "u_reg_port.u_core.u_hold.echo"]
+        "u_reg_port.u_core.u_hold.hold", "u_reg_port.u_core.u_hold.echo",
+        "u_reg_port.geometry_toggle", "u_pix_intake.geometry_ack",
+        "u_reg_port.u_geometry_hold.hold", "u_reg_port.u_geometry_hold.echo",
+        "u_pix_intake.u_geometry_hold.hold", "u_pix_intake.u_geometry_hold.echo"]
 reason = "Gray FIFO pointers, handshake toggles, held-in-reset levels and the pending frame end, each through its own lpc_sync"
 
 [[crossing]]
@@ -58,7 +61,8 @@ reason = "soft resets into the other domains' reset synchronizers, and each doma
 [[crossing]]
 scheme = "qualified"
 from = ["u_reg_port.settings_sent", "u_reg_port.access_index", "u_reg_port.access_write",
-        "u_reg_port.access_data", "u_reg_port.access_select", "u_reg_port.u_core.answer_data"]
+        "u_reg_port.access_data", "u_reg_port.access_select", "u_reg_port.u_core.answer_data",
+        "u_reg_port.held_line_pixels", "u_reg_port.held_frame_lines"]
 reason = "held data of the register port's toggle handshakes, taken only on the synchronized toggle"
 
 [[crossing]]
@@ -67,8 +71,3 @@ from = ["u_pix_intake.u_fifo.storage", "u_ifm_capture.u_fifo.storage",
         "u_pix_intake.u_capture.line_index_held", "u_pix_intake.u_capture.line_frame_held",
         "u_pix_intake.u_capture.line_frame_start_held"]
 reason = "FIFO words read behind the synchronized write pointer, and the line-start data held with its toggle"
-
-[[crossing]]
-scheme = "static"
-from = ["u_reg_port.control"]
-reason = "LINE_PIXELS and FRAME_LINES, which change only while RUN is 0 and no frame is in flight"
