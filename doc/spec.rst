@@ -180,8 +180,18 @@ still arrives later finds the frame closed and is dropped. The core side therefo
 learns of every frame end, even when the last lines were lost and clk_pix has
 stopped, and the index in every entry keeps line numbers right after an overflow.
 
-Geometry changes only while RUN is 0 and no frame is in flight, so the pixel side
-reads LINE_PIXELS and FRAME_LINES as static settings.
+The pixel side counts with a copy of LINE_PIXELS and FRAME_LINES of its own, so
+that every frame is counted with one geometry. The register port sends the two by a
+toggle handshake with held data at the end of the answer cycle of a write to
+either, and again after a reset of either side once both sides have seen it end
+(section Resets). A copy reaches the pixel side at the fourth clk_pix edge after it
+is sent and is acknowledged there. A copy written while another is in flight waits
+for that acknowledge and is sent at the fifth clk_reg edge after it. The pixel side
+takes the newest copy into use only between frames, at a frame start or in a cycle
+in which no frame is open. A frame whose first pixel is transferred at the fourth
+clk_pix edge after the send or later is therefore counted with the new geometry,
+and a frame in progress keeps its own. While clk_pix is stopped the copy waits,
+and these edges count from the restart.
 
 LINE_PIXELS is even and lies in 128 .. 1,024. FRAME_LINES lies in 4 .. 4,095.
 Consecutive line starts are at least LINE_PIXELS pixels apart. The filter needs up
@@ -561,7 +571,9 @@ and xfer domains (SOFT_RESET), which acts at the synchronizer's input exactly li
 the pin. No flop is cleared or released by another domain's reset.
 
 Control flops and all state that carries from one line to the next have the reset.
-Pipeline data and storage that is always written before it is read have none.
+Pipeline data and storage that is always written before it is read have none. The
+pixel side's geometry is the exception. It has no reset, so that a frame start in
+the first cycle after a pixel reset is counted with the geometry from before it.
 
 After a core reset, STATUS.CORE_RESET stays set for about five clk_reg cycles
 while the two sides of the register port confirm each other's reset, and core
@@ -607,7 +619,9 @@ ignores those changes while the level is high.
        side of this exchange runs on the free clock, so it completes while the
        core is stopped. The core treats the line in progress as cut, so it is
        damaged, and the frame's later lines as missing. A second line start while
-       the exchange is still open is lost.
+       the exchange is still open is lost. The pixel side keeps its geometry, and
+       the register port sends it again once the geometry handshake has seen the
+       reset end.
    * - ifm
      - The sample side returns to reset, its FIFO is realigned in the same way,
        and the newest sample in the core is kept. Lines are flagged stale only if
@@ -617,7 +631,11 @@ ignores those changes while the level is high.
        abandoned without an acknowledge. Handshake receivers on the core side
        realign their toggle copies on the held-in-reset level. The port then sends
        the reset settings, with RUN = 0, and clears STOP, which restarts a stopped
-       core.
+       core. The pixel side goes on counting the frame in progress with its own
+       geometry. The port sends it the reset geometry, which it takes between
+       frames like any other copy, so a geometry that software writes again in
+       time for the next frame start (section Input lines and frames) is the one
+       used there.
    * - xfer
      - The pass-through's control bits return to 0 and its data holds. Nothing else
        is affected.
