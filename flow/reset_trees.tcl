@@ -21,10 +21,95 @@ proc reset_bypass_mux {flop} {
       }
     }
   }
-  if {[llength $found] != 1} {
-    error "[$flop getName] reaches [llength $found] bypass muxes"
+  if {[llength $found] == 0} {
+    error "[$flop getName] reaches no bypass mux"
   }
-  return [lindex $found 0]
+  set keep [lindex $found 0]
+  foreach other [lrange $found 1 end] {
+    reset_merge_mux $flop $keep $other
+  }
+  return $keep
+}
+
+# Source net of an input pin through buffers and inverters, as {net parity}
+proc reset_pin_source {iterm} {
+  set net [$iterm getNet]
+  set parity 0
+  while {1} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq "" || [tree_repeater $driver] eq ""} {
+      return [list $net $parity]
+    }
+    if {[tree_repeater $driver] eq "inverter"} {
+      set parity [expr {!$parity}]
+    }
+    foreach input [$driver getITerms] {
+      if {[$input isInputSignal]} {
+        set net [$input getNet]
+      }
+    }
+  }
+}
+
+# Synthesis may copy a bypass mux for fanout. A copy that selects on the same
+# scan_mode source and takes the same synchronizer on A0 gives the same reset
+# in either mode, so its pins move to the first mux and the copy and the cells
+# that fed only it are removed.
+proc reset_merge_mux {flop keep other} {
+  set keep_master [[$keep getMaster] getName]
+  set other_master [[$other getMaster] getName]
+  regexp {__(mux2i?)_} $keep_master -> keep_family
+  regexp {__(mux2i?)_} $other_master -> other_family
+  if {$keep_family ne $other_family
+      || [reset_pin_source [$keep findITerm S]] ne [reset_pin_source [$other findITerm S]]
+      || [reset_pin_source [$keep findITerm A0]] ne [reset_pin_source [$other findITerm A0]]
+      || [lindex [reset_pin_source [$keep findITerm A0]] 0] ne [[$flop findITerm Q] getNet]} {
+    error "[$flop getName] reaches bypass muxes [$keep getName] and [$other getName], which differ"
+  }
+  set other_name [$other getName]
+  set keep_net [tree_output_net $keep]
+  set other_net [tree_output_net $other]
+  foreach iterm [$other_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $keep_net
+    }
+  }
+  set fed [lmap iterm [$other getITerms] {
+    expr {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" ? [$iterm getNet] : [continue]}
+  }]
+  odb::dbInst_destroy $other
+  odb::dbNet_destroy $other_net
+  set removed 1
+  while {[llength $fed] > 0} {
+    set fed [lassign $fed net]
+    set driver ""
+    set loaded [expr {[llength [$net getBTerms]] > 0}]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal]} {
+        set loaded 1
+      }
+    }
+    if {$loaded || $driver eq ""
+        || ![regexp {__(buf|inv|clkbuf|clkinv|a21boi|a21bo|o21bai|o21ba|and[2-4]b?|or[2-4]b?|nand[2-4]b?|nor[2-4]b?)_[0-9]+$} \
+               [[$driver getMaster] getName]]} {
+      continue
+    }
+    lappend fed {*}[lmap input [$driver getITerms] {
+      expr {[$input isInputSignal] && [$input getNet] ne "NULL" ? [$input getNet] : [continue]}
+    }]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr removed
+  }
+  puts "reset tree: $other_name merged into [$keep getName], $removed cells removed"
 }
 
 
