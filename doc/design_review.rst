@@ -7,8 +7,9 @@ no part in it and worked concrete cases through it. The plans of the release 1.1
 supply change, the release 1.2 recovery, the release 1.3 speed grade, the
 release 1.4 grade code in the ID register, the release 1.5 derivative ``lpc5``
 and the release 1.6 spare cells and metal-only ECO on ``lpc5`` were each reviewed
-once more before the work began. These tables keep every fault that the reviews
-showed, with its failing case, the fix, and the bench run or check that covers
+once more before the work began. The last table keeps four faults found in the
+RTL of release 1.6, which release 1.7 repairs. These tables keep every fault that
+the reviews showed, with its failing case, the fix, and the bench run or check that covers
 it. Bench runs are named by their plusargs (test=NAME). "Four-state reset script"
 is the four-state simulation of each reset alone (tools/fourstate_resets.sh).
 
@@ -693,3 +694,69 @@ change. Rows 52 to 56 keep its three serious and two minor findings.
        spare-cell check (make check-spares) tests each tie for it.
      - the sign-off's DRC of ``lpc5``, and the spare-cell check's tie gap, seen to
        fail on an island without the gap (runs/lpc5_spares.rst)
+
+Faults found in the RTL of release 1.6
+======================================
+
+Four faults were found in the released RTL on legal input. They are kept here with
+the same columns, and each is covered by a check that fails on the release 1.6 RTL
+(runs/rtl_repairs.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 9 33 30 24
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - 57
+     - serious
+     - LINE_PIXELS = 420, FRAME_LINES = 8, CONTROL = 0 in output line 4, then
+       LINE_PIXELS = 270 and CONTROL = 1 and a 270 x 8 frame: the plan held in READY
+       was made for 420 pixels and ended after 270, the predictor's freed count
+       passed the issued count, the fetch stopped and the RUN = 0 acknowledge never
+       came. A reg reset in an output line did the same through the reset settings.
+     - A frame cut by RUN = 0 gives no further line: a plan not yet started is
+       dropped and the frame's banks are freed. The predictor ends each line on the
+       geometry its plan was made from, and a RUN = 0 applied while the root gate is
+       closed reaches the gated logic at the first edge after the restart.
+     - test=repairs (RUN = 0 at 420 -> 270, 256 -> 156 and 256 -> 300 x 5, a reg
+       reset at six points of an output line, RUN = 0 inside a core stop), and the
+       core stop unit bench
+   * - 58
+     - serious
+     - 128 x 8 frames back to back with out_ready low for 3.5 to 4.5 frame times
+       from frame f's output line 0: frame f + 4 carried frame f's 2-bit tag, was
+       stored as frame f, and its pixels came out unflagged in frame f's lines.
+     - The intake refuses whole a frame that would start three frames ahead of the
+       output frame, so the core's count stays within output_frame - 1 ..
+       output_frame + 2 and no tag aliases however long the stall. The pixel side
+       marks the first entry after a dropped frame start, in place of the tag test.
+     - test=repairs (stalls of 3.5, 3.8, 4.15 and 4.5 frame times, and a core stop
+       across five frame starts)
+   * - 59
+     - serious
+     - Frame f whole, frame f + 1 cut in line 0 or 1 (short line or pixel reset),
+       frame f + 2 whole while frame f still leaves the east port: lines 0 and 1
+       of frame f + 2 were refused with two banks free and never produced.
+     - Lines of output_frame + 2 keep free banks like those of output_frame + 1.
+     - test=repairs (the four short-frame variants), and test=reset_transfer
+   * - 60
+     - serious
+     - LINE_PIXELS = 256, FRAME_LINES = 8, rst_reg_n low for four clk_reg cycles at
+       pixel 98 of line 2 with clk_pix running: the pixel side took its line and
+       frame lengths combinationally from the register port, whose reset returned
+       them to 1,024 x 64 at once, asynchronous to clk_pix, so the frame's end was
+       never written and the change reached the FIFO's write pointers and the
+       storage clock gate's enable unsynchronized. The crossing check passed it
+       under a static waiver whose reason did not hold for a reset.
+     - The register port sends a held copy of LINE_PIXELS and FRAME_LINES by a
+       toggle handshake, the pixel side takes it into a copy of its own and uses
+       it only between frames, and no reg reset reaches the pixel side. The static
+       waiver is gone, and the handshake's crossings are listed with reasons that
+       the RTL enforces.
+     - the whole-block unit bench (lpc_gates_tb +test=reg_reset), the register
+       port's unit bench, and the sign-off's crossing check. No effect shows at the
+       ports, since a reg reset also clears RUN.
