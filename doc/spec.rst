@@ -1318,17 +1318,19 @@ way. We expected its latest sink to move out by 0.15 to 0.25 ns from ``lpc``'s
 over the 3.5 ns target. The placer had left the root gate beside the core-stop
 logic in the north band, so the tree below it ran 2.9 ns down to the spine and
 the banks, and the builder's default slew aim left the stage slews near 0.3 ns.
-Three settings, which only ``lpc5`` uses, bring the latest sink to 3.382 ns with
-0.349 ns of skew (run record "lpc5: first synthesis and layout", section Clock
-trees):
+Three settings bring the latest sink to 3.382 ns with 0.349 ns of skew (run
+record "lpc5: first synthesis and layout", section Clock trees):
 
 * The root gate is placed at the centre of its sinks.
 * The tree builder aims at a slew of 0.15 ns.
 * A tree cell that drives a clock net over 400 um long takes size 16, because the
   builder underestimates the delay of such a wire by about 0.25 ns.
 
-The spare cells of release 1.6 join behind the tree, and with them the latest
-sink is at 3.405 ns with 0.374 ns of skew at ss.
+The spare cells join behind the tree. On the release 1.7 layout the latest sink
+is at 3.139 ns with 0.250 ns of skew at ss (make clock-trees). From release 1.7
+``lpc`` takes the second and third settings too: its stamp table's 81 flops behind
+each of the table's clock gates spread over 250 x 810 um, and with the builder's
+defaults clk_core reached 3.603 ns (flow/grades.mk).
 
 Every SRAM clock pin has a leaf buffer of its own, sized for a flop by the
 builder. On ``lpc5`` that driver is a clkbuf_16, so that the SRAM clock pins are

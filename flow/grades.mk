@@ -57,6 +57,14 @@ lpc_SCAN_ENABLE_TREE := 0
 lpc_TREE_REPAIR := all
 lpc_ROUTE_REPAIR := failing
 
+# With the release 1.7 RTL the stamp table's 81 flops behind each of its gates
+# spread over 250 x 810 um, the builder's default slew aim left root stages near
+# 0.35 ns, and clk_core reached 3.603 ns at ss. The slew aim and the size-16 cells
+# on long clock nets that serve lpc5 (runs/lpc5_first.rst) took it to 3.300 ns;
+# centring the root gate as well gave 3.333 ns and is left off.
+lpc_TREE_SLEW := 0.15
+lpc_LONG_CLOCK_NET := 400
+
 # lpc100: clk_core at 100 MHz (10.000 ns)
 lpc100_CORE_PERIOD := 10.000
 lpc100_FUNC_SDC := constraints/lpc100_func.sdc
