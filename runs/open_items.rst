@@ -62,3 +62,26 @@ Noticed in release 1.6
   flight, STOP or a reset.
 * A stage that reads a THREADS-dependent setting (synthesis) is redone when THREADS
   changes, and two makes on one level at once raced on build/lpc5/synth once.
+
+Noticed in release 1.7
+======================
+
+* The RUN = 0 acknowledge can wait for two output lines, the one being issued and
+  one whose fetch has begun (5.2 us seen on 256-pixel lines), not one line time.
+* After a long east-port stall the intake refuses a whole frame that would start
+  three frames ahead, which can lose one more frame than strictly needed.
+* The filter-result copy still compares the pixel side's 2-bit frame tags. An alias
+  there needs four frames without a result of the same line-index parity.
+* The pixel side's geometry is unknown from power-up until the first handshake,
+  about 0.3 to 0.5 us after the resets, and a frame that starts within four clk_pix
+  edges of a restart of clk_pix is counted with the geometry held before a change
+  made while clk_pix was stopped.
+* The top-level testbench has no port-level check of the pixel side's geometry
+  across a reg reset, since none shows at the ports; the whole-block unit bench
+  holds that case.
+* The mutant that inverts the pixel side's geometry acknowledge survives the
+  top-level testbench on ``lpc5``: the handshake only paces the transfers, and in
+  RTL simulation a copy taken early reads the same data.
+* The reset-tree stage merges a bypass mux that synthesis copied (flow/reset_trees.tcl).
+  Its stop on two muxes that differ was not seen to fail on a bad input.
+* No design review was made of the release 1.7 changes before the work began.
