@@ -1,18 +1,18 @@
 name,figure,value
 lpc,bench_line_cycles,1044
-lpc,cell_area_um2,570063
+lpc,cell_area_um2,576578
 lpc,core_area_um2,6.0583e+06
 lpc,die_area_um2,6.11534e+06
-lpc,excepted_endpoints,2410
+lpc,excepted_endpoints,1653
 lpc,exceptions,31
-lpc,hold_slack_ns,0.085228
+lpc,hold_slack_ns,0.085139
 lpc,max_delays_ns,82.272
 lpc,period_ns,12.121
-lpc,power_mw,120.987
-lpc,setup_slack_ns,2.06445
-lpc,synth_cells,38346
-lpc,timed_endpoints,34764
-lpc,wire_length_um,3.09828e+06
+lpc,power_mw,122.974
+lpc,setup_slack_ns,1.90003
+lpc,synth_cells,39418
+lpc,timed_endpoints,35155
+lpc,wire_length_um,3.11187e+06
 lpc100,bench_line_cycles,1044
 lpc100,cell_area_um2,587443
 lpc100,core_area_um2,6.0583e+06
