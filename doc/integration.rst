@@ -1024,12 +1024,12 @@ treat the refusal as a fault of its own table rather than repeat the write
 Scan
 ====
 
-Ten mux-D chains hold all flops and never mix clocks, 7,568 on ``lpc`` and
-``lpc100``, with the same lengths on both, and 7,910 on ``lpc5``. The flow
-stitches them by location after the first global placement. Chain i runs from
-scan_in[i] to scan_out[i].
+Ten mux-D chains hold all flops and never mix clocks, 7,651 on ``lpc`` and
+``lpc100``, with the same lengths on both, and 7,993 on ``lpc5`` (release 1.7).
+The flow stitches them by location after the first global placement. Chain i runs
+from scan_in[i] to scan_out[i].
 
-.. list-table:: Chains (stitching log of the final build)
+.. list-table:: Chains (floorplan check of the release 1.7 layouts)
    :header-rows: 1
    :widths: 16 24 30 30
 
@@ -1039,20 +1039,20 @@ scan_in[i] to scan_out[i].
      - Flops, ``lpc5``
    * - 0 to 5
      - clk_core
-     - 943 each
-     - 1,000 each
+     - 940 or 941 each
+     - 998, 998, 997, 998, 998, 997
    * - 6
      - clk_pix
-     - 647
-     - 647
+     - 707
+     - 707
    * - 7
      - clk_ifm
      - 347
      - 347
    * - 8
      - clk_reg
-     - 642
-     - 642
+     - 679
+     - 679
    * - 9
      - clk_xfer
      - 274
@@ -1062,18 +1062,17 @@ In test, scan_mode = 1 opens every clock gate, the root gate included, takes
 every reset straight from its pin and masks the soft resets, and scan_en = 1
 selects the shift path. The tester runs all five clocks at 20 MHz from one
 source, and the shift constraints take them as aligned at the block's pins. A
-full load of the longest chain takes 943 cycles, or 47.2 us, and 1,000 cycles, or
-50.0 us, on ``lpc5``.
+full load of the longest chain takes 941 cycles, or 47.1 us, and 998 cycles, or
+49.9 us, on ``lpc5``.
 
-In the shift mode the final layout has +19.97 ns of setup slack at ss and +0.085
-ns of hold slack at ff on ``lpc``, +19.91 and +0.087 ns on ``lpc100``, and
-+19.97 and +0.079 ns on ``lpc5`` (sign-off, slack). Every level has the same
-shift constraints. tools/scan_shift.sh on each level's final layout shifted
-random bits through all ten chains of the final netlist without a wrong bit,
-3,872 on ``lpc`` and ``lpc100`` and 4,100 on ``lpc5`` (build/lpc/scan_shift,
-build/lpc100/scan_shift and build/lpc5/scan_shift). The scan_out pins follow the
-last flop of each chain in the functional mode too, and scan_en and scan_mode
-must be held at 0 there, as the functional constraints assume.
+In the shift mode the release 1.7 layouts have +19.70 ns of setup slack at ss and +0.085 ns of hold slack
+at ff on ``lpc``, +19.67 and +0.091 ns on ``lpc100``, and +19.98 and +0.057 ns on
+``lpc5`` (sign-off, slack). Every
+level has the same shift constraints. tools/scan_shift.sh on each level's final
+layout shifted random bits through all ten chains of the final netlist without a
+wrong bit, 3,769 on ``lpc`` and ``lpc100`` and 3,997 on ``lpc5`` (build/GRADE/scan_shift). The scan_out pins follow the last flop
+of each chain in the functional mode too, and scan_en and scan_mode must be held
+at 0 there, as the functional constraints assume.
 
 
 Estimates

@@ -372,6 +372,46 @@ reports and the changes that followed.
      -
      - 0
      - 0.658
+   * - release_1_7.rst, ``lpc`` trial of the repaired RTL, builder's tree defaults
+     - make clock-trees failed: clk_core 3.603 ns over 3.5 ns
+     - +2.06 (flow)
+     - 0
+     -
+     -
+     -
+     -
+   * - release_1_7.rst, the same with slew aim 0.15 ns and size 16 on long clock nets
+     - make clock-trees: clk_core 3.300 ns (kept); with the root gate centred 3.333 ns
+     - +1.93 (flow)
+     - 0
+     -
+     -
+     -
+     -
+   * - release_1_7.rst, ``lpc`` record run (layouts of 8b12b8d)
+     - SIGNOFF PASS, every script, then the release bars
+     - +1.900
+     - 0
+     - +0.085
+     -
+     - 0
+     - 0.577
+   * - release_1_7.rst, ``lpc100`` record run (layouts of 8b12b8d)
+     - SIGNOFF PASS, every script, then the release bars
+     - +0.874
+     - 0
+     - +0.091
+     -
+     - 0
+     - 0.587
+   * - release_1_7.rst, ``lpc5`` record run (layouts of 8b12b8d)
+     - SIGNOFF PASS, every script, then the release bars
+     - +1.456
+     - 0
+     - +0.057
+     -
+     - 0
+     - 0.656
 
 The first sign-off ran on the layout of an earlier flow state, before the final
 hold and tree settings of layout_first.rst. signoff_second.rst is the run on the
@@ -395,6 +435,10 @@ cells in the rebuilt cone of reg_rdata bits 1 and 0 (eco/cone_image.tcl). The
 lpc5_*.png pictures are the same views of the 5-tap level (make place-lpc5 and
 make handoff-lpc5). lpc5_spares.png shows the islands of release 1.6, and
 lpc5_eco1_cells.png the three spares that ECO lpc5_eco1 takes and its six
-signal nets (scripts/spare_image.tcl, make handoff). open_items.rst keeps the
-items carried from releases 1.2 to 1.5 that fail no check.
+signal nets (scripts/spare_image.tcl, make handoff of release 1.6). From release
+1.7 the routed, congestion and spare pictures of every level show its release
+1.7 layout, and the eco pictures stay as records of the ECOs. rtl_repairs.rst
+holds the runs of the RTL repairs of release 1.7. open_items.rst keeps the items
+carried from releases 1.2 to 1.6 and those noticed in release 1.7 that fail no
+check.
 
