@@ -506,8 +506,8 @@ Where accesses meet
        mix of two sets
    * - RUN = 0 while a frame is in flight, written or by a reg reset, also inside a
        core stop
-     - the lines that have started finish, and no later line of that frame comes
-       out, also after RUN = 1 (specification, section Run control)
+     - the lines whose fetch has begun, at most two, finish, and no later line of
+       that frame comes out, also after RUN = 1 (specification, section Run control)
    * - COEF_DATA while RUN is 1, or while the core still holds RUN = 1
      - reg_error, nothing written
    * - COEF_DATA to a missing macro while RUN is 0 and nothing else refuses it
@@ -521,7 +521,7 @@ Where accesses meet
        COEF_INDEX unchanged
    * - COEF_DATA and the resampler's reads
      - cannot meet: loads need the core's acknowledge of RUN = 0, which waits
-       until the output line in progress has left the predictor
+       until the lines whose fetch has begun have left the predictor
    * - STOP written while a core access is outstanding
      - cannot happen, since the processor waits for reg_ack; such a write is an
        overrun and is ignored

@@ -250,10 +250,10 @@ Run control
 RUN enables the corrector. While the core holds RUN = 0 the intake discards every
 FIFO entry, the filter ignores line starts and the predictor starts no output line.
 When RUN becomes 1 the intake and the filter begin at the next frame start. When
-RUN returns to 0, the output line in progress is finished and the input line in
-progress is cut. The core applies a settings set that clears RUN only once the
-output line in progress has left the predictor, and acknowledges it then, so a
-coefficient load, which needs that acknowledge, never meets the line's port 1
+RUN returns to 0, the output lines whose fetch has begun, at most two, are
+finished, and the input line in progress is cut. The core applies a settings set
+that clears RUN only once those lines have left the predictor, and acknowledges it
+then, so a coefficient load, which needs that acknowledge, never meets their port 1
 reads. Settings other than RUN are changed only while RUN is 0.
 
 The rest of a frame cut by RUN = 0 is given up, and it yields no further output
