@@ -347,7 +347,9 @@ module lpc_read_line_select
     endcase
   end
 
-  // last pixel of a line, from the geometry that its plan was made with
+  // The last pixel follows LINE_PIXELS as it stands, not the plan. It is still the
+  // line's own, because the geometry changes only while RUN is 0 and a frame cut by
+  // RUN = 0 issues no further line.
   assign plan_last_pixel = last_column;
 
   assign plan_ready = state == READY;
