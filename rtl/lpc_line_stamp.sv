@@ -2,6 +2,8 @@
 // the synchronized line-start toggle loads a record with the timebase and the
 // newest interferometer sample, held until the filter takes it. Results land in a
 // two-entry table indexed by bit 0 of the line index, for the bank writer to copy.
+// Each line start empties the entry of its parity, so a valid entry always holds
+// the result of the newest line of that parity.
 module lpc_line_stamp
   import lpc_pkg::*;
 (
@@ -134,13 +136,22 @@ module lpc_line_stamp
     end
   end
 
+  // A line start empties the entry of its parity, because the pixel side's 2-bit
+  // frame tag repeats and an entry left by an earlier frame can carry the tag and
+  // index of a later line. The entry is empty two edges before the writer can
+  // first copy for the line.
   always_ff @(posedge clk_free or negedge rst_core_n) begin
     if (!rst_core_n) begin
       table_valid <= '0;
     end else if (held_rise) begin
       table_valid <= '0;
-    end else if (result_valid && !results_blocked) begin
-      table_valid[result.index[0]] <= 1'b1;
+    end else begin
+      if (line_event) begin
+        table_valid[line_index_held[0]] <= 1'b0;
+      end
+      if (result_valid && !results_blocked) begin
+        table_valid[result.index[0]] <= 1'b1;
+      end
     end
   end
 

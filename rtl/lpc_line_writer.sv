@@ -1,8 +1,9 @@
 // Core side of the intake on the gated clock. Each FIFO entry is registered, then
 // decoded in one step: frames are counted, a line's first entry takes the
 // lowest-numbered free bank, pixels are paired into words and written, and the
-// bank status and the settled-line report are kept. Filter results are copied from
-// the table into the bank that is being written when their tags match.
+// bank status and the settled-line report are kept. A table entry holds the result
+// of the newest line of its parity, and it is copied into the bank that is being
+// written when its frame tag and index are the line's.
 module lpc_line_writer
   import lpc_pkg::*;
 (
@@ -94,6 +95,7 @@ module lpc_line_writer
   logic [BANKS-1:0]           target_bank;
   logic                       target_stored;
   logic                       line_result_known;
+  logic                       copy_open;
   logic                       copy_now;
   line_result_t               table_match;
   logic [9:0]                 last_column;
@@ -197,9 +199,13 @@ module lpc_line_writer
   assign word_ready = pixel_taken && column[0] && target_stored;
 
   // result copy
+  // The copy waits out the first cycle of a line, while the bank taken at the last
+  // edge is still masked, so that a stale entry is emptied two edges before the
+  // first copy even when the line-start toggle crosses two edges after the pointer.
   assign table_match = table_result[line_index[0]];
   assign line_result_known = |(bank_result_valid & line_bank);
-  assign copy_now = line_open && line_stored && !line_result_known && table_valid[line_index[0]]
+  assign copy_open = line_open && line_stored && !(|bank_taken_last) && !line_result_known;
+  assign copy_now = copy_open && table_valid[line_index[0]]
                     && (table_match.frame == line_source_tag) && (table_match.index == line_index);
 
   // bank writes

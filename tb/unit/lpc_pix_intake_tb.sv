@@ -805,6 +805,72 @@ module lpc_pix_intake_tb;
     watch("pixel full", $isunknown(u_intake.fifo_full));
   end
 
+  // result table against the writer
+  // A line start empties the table entry of its parity at a free-clock edge. The
+  // first cycle in which the writer may copy for the line must begin at least two
+  // edges later, so that a toggle resolved two edges after the FIFO pointer still
+  // comes first.
+  localparam int EVENTS_KEPT = 8;
+  localparam int ORDER_MARGIN = 2;
+
+  typedef struct {
+    realtime                    moment;
+    logic [FRAME_TAG_BITS-1:0]  frame;
+    logic [LINE_INDEX_BITS-1:0] index;
+  } line_event_t;
+
+  line_event_t line_events[2][$];
+  bit          copy_pending = 1'b0;
+  int          orders_checked = 0;
+  int          order_margin_least = 1000;
+
+  always @(posedge clk_free) begin
+    line_event_t entry;
+    if (u_intake.u_stamp.line_event) begin
+      entry.moment = $realtime;
+      entry.frame = u_intake.u_stamp.line_frame_held;
+      entry.index = u_intake.u_stamp.line_index_held;
+      line_events[entry.index[0]].push_back(entry);
+      if (line_events[entry.index[0]].size() > EVENTS_KEPT) begin
+        void'(line_events[entry.index[0]].pop_front());
+      end
+    end
+  end
+
+  always @(posedge clk_core) begin
+    int parity;
+    int margin;
+    bit found;
+    if (!rst_core_n) begin
+      copy_pending = 1'b0;
+    end else if (u_intake.u_writer.line_begin) begin
+      copy_pending = 1'b1;
+    end else if (copy_pending && u_intake.u_writer.copy_open) begin
+      copy_pending = 1'b0;
+      parity = int'(u_intake.u_writer.line_index[0]);
+      found = 1'b0;
+      for (int i = line_events[parity].size() - 1; i >= 0 && !found; i--) begin
+        if (line_events[parity][i].frame == u_intake.u_writer.line_source_tag
+            && line_events[parity][i].index == u_intake.u_writer.line_index) begin
+          found = 1'b1;
+          margin = int'(($realtime - line_events[parity][i].moment) / (2.0 * CORE_HALF)) - 1;
+          orders_checked++;
+          if (margin < order_margin_least) begin
+            order_margin_least = margin;
+          end
+          if (margin < ORDER_MARGIN) begin
+            fail($sformatf("line %0d tag %0d may be copied %0d edges after its line start emptied the table",
+                           u_intake.u_writer.line_index, u_intake.u_writer.line_source_tag, margin));
+          end
+        end
+      end
+      if (!found) begin
+        fail($sformatf("line %0d tag %0d may be copied before its line start reached the table",
+                       u_intake.u_writer.line_index, u_intake.u_writer.line_source_tag));
+      end
+    end
+  end
+
   // four-phase realignment after a pixel reset
   int phase_step = 0;
 
@@ -1277,8 +1343,10 @@ module lpc_pix_intake_tb;
     end
   endtask
 
-  // A filter result strobed in the first free-clock cycle after a core reset
-  // must be kept in the result table and reach the bank of its line.
+  // A filter result strobed in the first free-clock cycle after a core reset must
+  // be kept in the result table. It names line 0 of the next frame but comes ahead
+  // of that line's start, which empties the entry, so the line must settle whole
+  // with its own result.
   task automatic run_core_reset_result();
     int           seq;
     logic [1:0]   tag;
@@ -1291,12 +1359,9 @@ module lpc_pix_intake_tb;
     injected_result = '0;
     injected_result.frame = tag;
     injected_result.index = '0;
-    injected_result.x0 = 34'($urandom);
+    injected_result.x0 = {2'b10, 32'($urandom)};
     injected_result.pitch = 24'($urandom);
     injected_result.phase = 8'($urandom);
-    withhold_result = 1'b1;
-    withheld_key = {tag, 12'd0};
-    expected_results[withheld_key] = injected_result;
     reset_core(4);
     @(posedge rst_core_n);
     inject_result = 1'b1;
@@ -1313,9 +1378,8 @@ module lpc_pix_intake_tb;
     send_frame(0, 0);
     wait_settled();
     if (core_seq != seq + 1 || state_of(seq + 1, 0) != GOOD) begin
-      fail("line 0 after the core reset did not settle whole with the injected result");
+      fail("line 0 after the core reset did not settle whole with its own result");
     end
-    withhold_result = 1'b0;
   endtask
 
   initial begin
@@ -1360,6 +1424,8 @@ module lpc_pix_intake_tb;
     end
     $display("test %s: %0d words, %0d line starts, %0d samples checked; lines %0d good, %0d damaged, %0d missing",
              test, words_checked, starts_checked, samples_checked, lines_good, lines_damaged, lines_missing);
+    $display("test %s: %0d lines open to a copy, the least %0d edges after their line start", test,
+             orders_checked, order_margin_least);
     if (known_once.size() != 16) begin
       fail($sformatf("only %0d of the watched signals were ever known", known_once.size()));
     end
