@@ -122,15 +122,18 @@ module lpc_line_writer
 
   // free banks
   // A bank is free when it holds no line that an unfinished output line can need.
-  // Lines of the two frames after the output frame are kept, and a tag one below
-  // it is a frame that the read side has just left. Before the read side starts a
-  // frame, only lines of the current input frame are kept for it.
+  // Lines of the two frames after the output frame are kept, the second only while
+  // the intake's count is two ahead as well. Any other tag belongs to a frame that
+  // the read side has left. RUN = 0 can move the read side from two frames behind
+  // the intake straight to its newest frame, and the old frame's banks then carry
+  // a tag two ahead. Before the read side starts a frame, only lines of the
+  // current input frame are kept for it.
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       logic [FRAME_TAG_BITS-1:0] ahead;
       ahead = bank_frame[b] - output_frame;
       if (output_active) begin
-        bank_needed[b] = (ahead == 2'd1) || (ahead == 2'd2)
+        bank_needed[b] = (ahead == 2'd1) || ((ahead == 2'd2) && (frame_ahead == 2'd2))
                          || ((ahead == 2'd0) && (bank_index[b] >= output_needed_index));
       end else begin
         bank_needed[b] = active && (bank_frame[b] == frame_count);
@@ -166,7 +169,7 @@ module lpc_line_writer
   assign accept = run && !fifo_realign;
 
   // A frame that would be three ahead of the output frame is refused whole, so the
-  // count never runs more than two frames ahead and the 2-bit tags never alias.
+  // count never runs more than two frames ahead of it.
   assign frame_ahead = frame_count - output_frame;
   assign frame_refused = frame_mark && (frame_ahead == 2'd2);
   assign frame_begin = accept && frame_mark && !frame_refused;
