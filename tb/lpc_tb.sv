@@ -4588,6 +4588,234 @@ module lpc_tb;
     closing_checks();
   endtask
 
+  function automatic bit same_pixels(ref logic [15:0] first[], ref logic [15:0] second[]);
+    if (first.size() != second.size())
+      return 1'b0;
+    foreach (first[n])
+      if (first[n] !== second[n])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // Every line of the frame came out whole, unflagged and equal to the model with its
+  // own filter result. A line resampled with the earlier frame's result for the same
+  // index, or equal to the earlier frame's own line, is named. The earlier result
+  // must give other pixels, or the case could not show it.
+  task automatic check_own_results(string what, frame_record frame, frame_record earlier, int first);
+    int count;
+    count = out_lines.size() - first;
+    if (count < frame.frame_lines) begin
+      fail($sformatf("%s: %0d output lines, frame %0d's %0d are not all there", what, count, frame.number,
+                     frame.frame_lines));
+      return;
+    end
+    for (int k = 0; k < frame.frame_lines; k++) begin
+      output_line line;
+      input_line own;
+      input_line old;
+      logic [15:0] image[];
+      logic [15:0] earlier_image[];
+      logic [31:0] table_copy[];
+      logic [15:0] seen[];
+      logic [15:0] expected[];
+      logic [15:0] stale_result[];
+      logic [15:0] stale_line[];
+      bit stale_known;
+      line = out_lines[out_lines.size() - frame.frame_lines + k];
+      own = frame.lines[k];
+      if (int'(line.index) != k || line.frame_start != (k == 0) || line.interrupted || !line.complete ||
+          line.pixels.size() != frame.line_pixels) begin
+        fail($sformatf("%s: line %0d of frame %0d came out as index %0d, start %0d, flag %0d, %0d pixels%s", what,
+                       k, frame.number, line.index, line.frame_start, line.interrupted, line.pixels.size(),
+                       line.complete ? "" : ", cut"));
+        continue;
+      end
+      if (!own.result_valid || own.result_unsure) begin
+        fail($sformatf("%s: the model has no sure result for line %0d of frame %0d", what, k, frame.number));
+        continue;
+      end
+      seen = new[frame.line_pixels];
+      foreach (seen[n])
+        seen[n] = line.pixels[n];
+      image = frame.pixels;
+      table_copy = frame.coef_words;
+      expected = new[frame.line_pixels];
+      resample_line(frame.line_pixels, frame.frame_lines, k, own.result, image, table_copy, expected);
+
+      // the earlier frame's result with this frame's pixels, and its own line
+      stale_known = earlier != null && earlier.lines[k].result_valid && !earlier.lines[k].result_unsure;
+      if (stale_known) begin
+        old = earlier.lines[k];
+        stale_result = new[frame.line_pixels];
+        resample_line(frame.line_pixels, frame.frame_lines, k, old.result, image, table_copy, stale_result);
+        earlier_image = earlier.pixels;
+        stale_line = new[frame.line_pixels];
+        resample_line(frame.line_pixels, frame.frame_lines, k, old.result, earlier_image, table_copy, stale_line);
+        if (same_pixels(stale_result, expected))
+          fail($sformatf("%s: line %0d of frame %0d gives the same pixels with frame %0d's result", what, k,
+                         frame.number, earlier.number));
+      end
+
+      if (!same_pixels(seen, expected)) begin
+        if (stale_known && same_pixels(seen, stale_result))
+          fail($sformatf("%s: line %0d of frame %0d was resampled with the result of frame %0d's line %0d (x0 %h, own %h)",
+                         what, k, frame.number, earlier.number, k, old.result.x0, own.result.x0));
+        else if (stale_known && same_pixels(seen, stale_line))
+          fail($sformatf("%s: line %0d of frame %0d is line %0d of frame %0d", what, k, frame.number, k,
+                         earlier.number));
+        else
+          fail($sformatf("%s: line %0d of frame %0d differs from the model", what, k, frame.number));
+      end
+    end
+  endtask
+
+  // Frame B has results for lines 0 and 1 when RUN = 0 reaches the core during its
+  // line 1, and C to E arrive while RUN is 0, so F has B's frame tag.
+  task automatic result_alias_run_gap();
+    frame_record whole;
+    frame_record cut;
+    frame_record ignored;
+    frame_record next;
+    int first;
+    whole = new_frame(256, 6);
+    whole_frames.push_back(whole);
+    @(posedge clk_pix);
+    send_frame(whole);
+    pix_wait(40);
+    drain(2000, 100000);
+
+    cut = new_frame(256, 6);
+    @(posedge clk_pix);
+    fork
+      send_frame(cut);
+    join_none
+    wait_for_pixel(cut, 1, 20);
+    model_unsure = 1'b1;
+    clear_run_bounded("during line 1 of frame B");
+    cut.abandon_edge = edge_count;
+    cut.abandon_late_edge = edge_count;
+    model_unsure = 1'b0;
+    if (pix_frame_active != cut.number || pix_line_active > 1)
+      fail("result alias, case A: RUN = 0 was not held before line 2 of frame B");
+    while (pix_frame_active >= 0)
+      @(posedge clk_pix);
+
+    repeat (3) begin
+      ignored = new_frame(256, 6);
+      pix_wait(8);
+      send_frame(ignored);
+    end
+    set_run(1'b1);
+
+    first = out_lines.size();
+    next = new_frame(256, 6);
+    whole_frames.push_back(next);
+    pix_wait(8);
+    send_frame(next);
+    pix_wait(40);
+    drain(2000, 100000);
+    check_own_results("result alias, case A", next, cut, first);
+  endtask
+
+  // Frame A has lines 0 and 1 and frames B to D line 0 alone. The next frame start
+  // comes LINE_PIXELS cycles after each one's last line start and cuts that line one
+  // pixel short, and E has A's frame tag.
+  task automatic result_alias_cut_frames();
+    frame_record cut[4];
+    frame_record next;
+    int first;
+    drain(2000, 100000);
+    first = out_lines.size();
+    foreach (cut[i])
+      cut[i] = new_frame(256, 6);
+    next = new_frame(256, 6);
+    whole_frames.push_back(next);
+    @(posedge clk_pix);
+    foreach (cut[i])
+      send_frame_part(cut[i], i == 0 ? 1 : 0, 255);
+    send_frame(next);
+    pix_wait(40);
+    drain(2000, 100000);
+    check_own_results("result alias, case B", next, cut[0], first);
+  endtask
+
+  // The east port stalls in line 0 of frame f while f + 1 and f + 2 begin, and RUN = 0
+  // reaches the core when the stall ends, so the read side moves from f to f + 2 at
+  // once. The banks of f must then be freed, and the frames after RUN = 1 (f + 4 has
+  // f's tag) must come out whole.
+  task automatic result_alias_stalled_run();
+    frame_record held;
+    frame_record ahead[2];
+    frame_record next[3];
+    int first;
+    drain(2000, 100000);
+    held = new_frame(256, 6);
+    foreach (ahead[i])
+      ahead[i] = new_frame(256, 6);
+    ready_forced_low = 1'b1;
+    @(posedge clk_pix);
+    fork
+      begin
+        send_frame(held);
+        foreach (ahead[i]) begin
+          pix_wait(8);
+          send_frame(ahead[i]);
+        end
+      end
+      wait_offer();
+    join
+    pix_wait(40);
+    model_unsure = 1'b1;
+    fork
+      clear_run_bounded("behind a stalled line, two frames behind the intake");
+      begin
+        repeat (200)
+          @(posedge clk_core);
+        ready_forced_low = 1'b0;
+      end
+    join
+    held.abandon_edge = edge_count;
+    held.abandon_late_edge = edge_count;
+    foreach (ahead[i]) begin
+      ahead[i].abandon_edge = edge_count;
+      ahead[i].abandon_late_edge = edge_count;
+    end
+    model_unsure = 1'b0;
+    drain(2000, 100000);
+    set_run(1'b1);
+
+    foreach (next[i]) begin
+      next[i] = new_frame(256, 6);
+      whole_frames.push_back(next[i]);
+    end
+    @(posedge clk_pix);
+    foreach (next[i]) begin
+      first = out_lines.size();
+      send_frame(next[i]);
+      pix_wait(40);
+      drain(2000, 100000);
+      check_own_results("result alias, RUN = 0 two frames behind", next[i], held, first);
+    end
+  endtask
+
+  // Filter results and banks left by an earlier frame with the same 2-bit tag, after
+  // frames that RUN = 0 drops, after frames cut short and after RUN = 0 with the
+  // intake two frames ahead
+  task automatic result_alias_scenes();
+    pix_idle_percent = 0;
+    line_gap = 8;
+    bring_up(256, 6, 32'h0001_8000, 32'h3f_8000, 32'h7f_ffff, 32'd0, 32'd0, 32'd0, 32'hff_ffff, 1'b0, 1.0);
+    result_alias_run_gap();
+    result_alias_cut_frames();
+    result_alias_stalled_run();
+  endtask
+
+  task automatic test_result_alias();
+    initial_reset(4);
+    result_alias_scenes();
+    closing_checks();
+  endtask
+
   // The scenes of the RTL repairs in one run, since the sign-off takes twelve runs
   // at most. Each group begins with its own settings under RUN = 0.
   task automatic test_repairs();
@@ -4596,6 +4824,9 @@ module lpc_tb;
     drain(2000, 100000);
     set_run(1'b0);
     frames_ahead_scenes();
+    drain(2000, 100000);
+    set_run(1'b0);
+    result_alias_scenes();
     closing_checks();
   endtask
 
@@ -4614,6 +4845,7 @@ module lpc_tb;
       "cut_frame": test_cut_frame();
       "frames_ahead": test_frames_ahead();
       "repairs": test_repairs();
+      "result_alias": test_result_alias();
       default: fail($sformatf("no test %s", test_name));
     endcase
   endtask
