@@ -233,12 +233,31 @@ pixels (cut by the next line start, a frame start or a pixel-side reset), or whe
 its filter result was lost. A line is missing when no bank holds it.
 
 Filter results arrive in a two-entry table on the free clock, indexed by bit 0 of
-the line index and tagged with frame and index. A result is copied into its bank's
-status as soon as both exist, and only into the bank that holds that line. A bank's
-result is therefore never replaced by another line's, however long the output side
-waits. A result is lost only when two later results arrive before its line's bank
-is allocated, which needs a core stop in the middle of the line, and then the line
-has also overflowed the FIFO.
+the line index and tagged with the pixel side's frame tag and the index. Every line
+start that the stamp logic sees empties the entry of its parity, also while RUN is
+0 and for lines that are later cut or dropped, so a valid entry always holds the
+result of the newest line of that parity. A result is copied into its bank's
+status as soon as both exist, and only into the bank that holds the line with the
+same tag and index. A bank's result is therefore never replaced by another line's,
+however long the output side waits, and a result of an earlier frame with the same
+2-bit tag is never copied, however many frames pass in between. A result is lost
+only when the next line start of the same parity reaches the table before the
+writer has copied it, which needs a core stop that holds the writer in the line or
+ahead of it. The line then settles damaged.
+
+The stale entry is always emptied before the writer can copy for the new line. One
+clk_pix edge flips the line-start toggle and writes the line's first FIFO entry,
+and both cross in three stages on the free clock. The table entry is emptied one
+edge after the toggle is seen. The writer registers the FIFO entry one edge after
+the pointer is seen, opens the line at the next edge and may copy only from the
+cycle after that. The table entry is therefore empty two edges before the first
+copy, which still holds when the toggle is seen up to two edges after the
+pointer, the most that the one-period bound on these crossings allows. A full
+FIFO or a stopped core only delays the writer. On the other side, a line's own
+result follows its stamp within the filter's latency, and the next line start of
+the same parity comes at least one line time later (section Input lines and
+frames), so a running writer always copies the result before the entry is
+emptied again.
 
 A line is settled when its input is over: the next line start or a frame end has
 been taken from the FIFO, or the line is complete, or a later frame has started.
@@ -716,7 +735,8 @@ their signals. The signals between the groups mean the following.
      - one line-start record, held until the filter takes it
    * - line_result, _valid
      - free
-     - one filter result, a one-cycle strobe; the intake keeps the last two
+     - one filter result, a one-cycle strobe; the intake keeps the newest of each
+       index parity until the next line start of that parity
    * - bank_write_enable, _address, _data
      - core
      - one-hot bank select and the word to write at this edge
@@ -738,8 +758,8 @@ their signals. The signals between the groups mean the following.
    * - output_active, output_frame, output_needed_index
      - core
      - once output_active, lines of output_frame below output_needed_index and
-       lines of older frames are no longer needed, and lines of the two frames
-       after output_frame are kept
+       lines of older frames are no longer needed, and lines of the frames after
+       output_frame that the intake has begun are kept
    * - stop_hold, output_busy
      - free
      - start no output line; an output line or its pixels are still on their way
@@ -755,10 +775,15 @@ Frame tags in the core are the core's own count of frames, modulo 4, and not the
 pixel side's. The intake starts a new frame on a frame-start entry, unless its count
 is already output_frame + 2, and then it refuses the frame whole. The count
 therefore stays within output_frame to output_frame + 2, and a bank tag of
-output_frame - 1 can only be a frame that the read side has just left. Every tag
-comparison in the intake and the line select is exact, however long the east port
-stalls. Filter results carry the pixel side's tag and index, and the
-intake copies a result only into the bank that it is writing at the time.
+output_frame - 1 can only be a frame that the read side has just left. RUN = 0
+moves output_frame to the intake's count at once, and a bank of a frame that was
+two behind it then carries the tag output_frame + 2. The intake keeps a bank with
+that tag only while its own count is output_frame + 2, so such a bank is freed.
+Every tag comparison in the intake and the line select is then exact, however long
+the east port stalls and however many frames pass. Filter results carry the pixel
+side's tag and index, which repeat, and the table entry that the intake compares
+them with always belongs to the newest line of its parity (section Line banks and
+the line store).
 
 The read path finishes a frame when each of its lines has been produced or skipped.
 It then moves on to the next frame that the intake began.
