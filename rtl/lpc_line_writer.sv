@@ -1,8 +1,9 @@
 // Core side of the intake on the gated clock. Each FIFO entry is registered, then
 // decoded in one step: frames are counted, a line's first entry takes the
 // lowest-numbered free bank, pixels are paired into words and written, and the
-// bank status and the settled-line report are kept. Filter results are copied from
-// the table into the bank that is being written when their tags match.
+// bank status and the settled-line report are kept. A table entry holds the result
+// of the newest line of its parity, and it is copied into the bank that is being
+// written when its frame tag and index are the line's.
 module lpc_line_writer
   import lpc_pkg::*;
 (
@@ -94,6 +95,7 @@ module lpc_line_writer
   logic [BANKS-1:0]           target_bank;
   logic                       target_stored;
   logic                       line_result_known;
+  logic                       copy_open;
   logic                       copy_now;
   line_result_t               table_match;
   logic [9:0]                 last_column;
@@ -120,15 +122,18 @@ module lpc_line_writer
 
   // free banks
   // A bank is free when it holds no line that an unfinished output line can need.
-  // Lines of the two frames after the output frame are kept, and a tag one below
-  // it is a frame that the read side has just left. Before the read side starts a
-  // frame, only lines of the current input frame are kept for it.
+  // Lines of the two frames after the output frame are kept, the second only while
+  // the intake's count is two ahead as well. Any other tag belongs to a frame that
+  // the read side has left. RUN = 0 can move the read side from two frames behind
+  // the intake straight to its newest frame, and the old frame's banks then carry
+  // a tag two ahead. Before the read side starts a frame, only lines of the
+  // current input frame are kept for it.
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       logic [FRAME_TAG_BITS-1:0] ahead;
       ahead = bank_frame[b] - output_frame;
       if (output_active) begin
-        bank_needed[b] = (ahead == 2'd1) || (ahead == 2'd2)
+        bank_needed[b] = (ahead == 2'd1) || ((ahead == 2'd2) && (frame_ahead == 2'd2))
                          || ((ahead == 2'd0) && (bank_index[b] >= output_needed_index));
       end else begin
         bank_needed[b] = active && (bank_frame[b] == frame_count);
@@ -164,7 +169,7 @@ module lpc_line_writer
   assign accept = run && !fifo_realign;
 
   // A frame that would be three ahead of the output frame is refused whole, so the
-  // count never runs more than two frames ahead and the 2-bit tags never alias.
+  // count never runs more than two frames ahead of it.
   assign frame_ahead = frame_count - output_frame;
   assign frame_refused = frame_mark && (frame_ahead == 2'd2);
   assign frame_begin = accept && frame_mark && !frame_refused;
@@ -197,9 +202,13 @@ module lpc_line_writer
   assign word_ready = pixel_taken && column[0] && target_stored;
 
   // result copy
+  // The copy waits out the first cycle of a line, while the bank taken at the last
+  // edge is still masked, so that a stale entry is emptied two edges before the
+  // first copy even when the line-start toggle crosses two edges after the pointer.
   assign table_match = table_result[line_index[0]];
   assign line_result_known = |(bank_result_valid & line_bank);
-  assign copy_now = line_open && line_stored && !line_result_known && table_valid[line_index[0]]
+  assign copy_open = line_open && line_stored && !(|bank_taken_last) && !line_result_known;
+  assign copy_now = copy_open && table_valid[line_index[0]]
                     && (table_match.frame == line_source_tag) && (table_match.index == line_index);
 
   // bank writes
