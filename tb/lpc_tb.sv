@@ -4588,6 +4588,108 @@ module lpc_tb;
     closing_checks();
   endtask
 
+  // Scans with new geometry written while clk_pix is stopped. Each scan ends with
+  // eight idle clk_pix cycles and the clock stopped, the geometry and the other
+  // settings are written in the bring-up order under RUN = 0, and the next scan's
+  // first frame start comes with clk_pix's first rising edge after the restart.
+  task automatic end_scan();
+    pix_wait(7);
+    pix_clock_holds++;
+    drain(3000, 200000);
+  endtask
+
+  task automatic write_settings_stopped(int line_pixels, int frame_lines);
+    set_run(1'b0);
+    reg_write_ok(REG_LINE_PIXELS, 32'(line_pixels));
+    reg_write_ok(REG_FRAME_LINES, 32'(frame_lines));
+    reg_write_ok(REG_X0, shadow[REG_X0]);
+    reg_write_ok(REG_PITCH, shadow[REG_PITCH]);
+    reg_write_ok(REG_GAIN_P, shadow[REG_GAIN_P]);
+    reg_write_ok(REG_GAIN_V, shadow[REG_GAIN_V]);
+    reg_write_ok(REG_GAIN_D, shadow[REG_GAIN_D]);
+    reg_write_ok(REG_GAIN_PITCH, shadow[REG_GAIN_PITCH]);
+    reg_write_ok(REG_X_ORIGIN, shadow[REG_X_ORIGIN]);
+    reg_write_ok(REG_Y_ORIGIN, shadow[REG_Y_ORIGIN]);
+    reg_write_ok(REG_MAX_AGE, shadow[REG_MAX_AGE]);
+    settle_settings();
+    set_run(1'b1);
+  endtask
+
+  // two frames from the restart, both whole, unflagged and equal to the model
+  task automatic restart_scan(int line_pixels, int frame_lines);
+    frame_record first_frame;
+    frame_record next_frame;
+    int first;
+    int number;
+    bit taken[2][int];
+    first = out_lines.size();
+    first_frame = new_frame(line_pixels, frame_lines);
+    next_frame = new_frame(line_pixels, frame_lines);
+    whole_frames.push_back(first_frame);
+    whole_frames.push_back(next_frame);
+    fork
+      begin
+        send_frame(first_frame);
+        pix_wait(line_gap);
+        send_frame(next_frame);
+      end
+      begin
+        #(PIX_PERIOD);
+        pix_clock_holds--;
+      end
+    join
+    end_scan();
+
+    number = -1;
+    for (int i = first; i < out_lines.size(); i++) begin
+      output_line line;
+      line = out_lines[i];
+      if (line.frame_start)
+        number++;
+      if (number >= 0 && number < 2 && int'(line.index) < frame_lines && line.complete && !line.interrupted &&
+          line.pixels.size() == line_pixels && !taken[number][int'(line.index)]) begin
+        taken[number][int'(line.index)] = 1'b1;
+      end else begin
+        fail($sformatf("frame %0d of the %0d x %0d restart gave line %0d with flag %0d and %0d pixels%s",
+                       number, line_pixels, frame_lines, line.index, line.interrupted, line.pixels.size(),
+                       line.complete ? "" : ", cut"));
+      end
+    end
+    for (int f = 0; f < 2; f++)
+      for (int k = 0; k < frame_lines; k++)
+        if (!taken[f][k])
+          fail($sformatf("frame %0d of the %0d x %0d restart has no whole line %0d", f, line_pixels, frame_lines, k));
+  endtask
+
+  task automatic geometry_restart_scenes();
+    frame_record frame;
+    pix_idle_percent = 0;
+    line_gap = 24;
+    bring_up(256, 6, 32'h0001_8000, 32'h40_0000, 32'h20_0000, 32'd0, 32'd0, 32'd0, 32'd8192, 1'b0, 1.0);
+    frame = new_frame(256, 6);
+    @(posedge clk_pix);
+    send_frame(frame);
+    end_scan();
+
+    // longer lines, then back to 256
+    write_settings_stopped(284, 6);
+    restart_scan(284, 6);
+    write_settings_stopped(256, 6);
+    restart_scan(256, 6);
+
+    // more lines, with LINE_PIXELS written again with its own value
+    write_settings_stopped(256, 9);
+    restart_scan(256, 9);
+    pix_clock_holds--;
+    pix_wait(8);
+  endtask
+
+  task automatic test_geometry_restart();
+    initial_reset(4);
+    geometry_restart_scenes();
+    closing_checks();
+  endtask
+
   // The scenes of the RTL repairs in one run, since the sign-off takes twelve runs
   // at most. Each group begins with its own settings under RUN = 0.
   task automatic test_repairs();
@@ -4596,6 +4698,9 @@ module lpc_tb;
     drain(2000, 100000);
     set_run(1'b0);
     frames_ahead_scenes();
+    drain(2000, 100000);
+    set_run(1'b0);
+    geometry_restart_scenes();
     closing_checks();
   endtask
 
@@ -4614,6 +4719,7 @@ module lpc_tb;
       "cut_frame": test_cut_frame();
       "frames_ahead": test_frames_ahead();
       "repairs": test_repairs();
+      "geometry_restart": test_geometry_restart();
       default: fail($sformatf("no test %s", test_name));
     endcase
   endtask
