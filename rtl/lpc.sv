@@ -149,14 +149,8 @@ module lpc
 
   // register port
   settings_t         settings;
-  logic              geometry_toggle;
-  logic [10:0]       held_line_pixels;
-  logic [11:0]       held_frame_lines;
-  logic              geometry_ack;
-  logic              reg_geometry_hold;
-  logic              reg_geometry_echo;
-  logic              pix_geometry_hold;
-  logic              pix_geometry_echo;
+  logic [10:0]       line_pixels;
+  logic [11:0]       frame_lines;
   logic              coef_write;
   logic [9:0]        coef_index;
   logic [31:0]       coef_data;
@@ -177,14 +171,8 @@ module lpc
     .reg_error         (reg_error),
     .reg_rdata         (reg_rdata),
     .soft_reset        (soft_reset),
-    .geometry_toggle   (geometry_toggle),
-    .held_line_pixels  (held_line_pixels),
-    .held_frame_lines  (held_frame_lines),
-    .geometry_ack      (geometry_ack),
-    .reg_geometry_hold (reg_geometry_hold),
-    .reg_geometry_echo (reg_geometry_echo),
-    .pix_geometry_hold (pix_geometry_hold),
-    .pix_geometry_echo (pix_geometry_echo),
+    .line_pixels       (line_pixels),
+    .frame_lines       (frame_lines),
     .pix_in_reset      (~rst_pix_sync_n),
     .ifm_in_reset      (~rst_ifm_sync_n),
     .xfer_in_reset     (~rst_xfer_sync_n),
@@ -260,14 +248,8 @@ module lpc
     .pix_valid          (pix_valid),
     .pix_line_start     (pix_line_start),
     .pix_frame_start    (pix_frame_start),
-    .geometry_toggle    (geometry_toggle),
-    .held_line_pixels   (held_line_pixels),
-    .held_frame_lines   (held_frame_lines),
-    .geometry_ack       (geometry_ack),
-    .reg_geometry_hold  (reg_geometry_hold),
-    .reg_geometry_echo  (reg_geometry_echo),
-    .pix_geometry_hold  (pix_geometry_hold),
-    .pix_geometry_echo  (pix_geometry_echo),
+    .reg_line_pixels    (line_pixels),
+    .reg_frame_lines    (frame_lines),
     .clk_free           (clk_core),
     .clk_core           (clk_core_gated),
     .rst_core_n         (rst_core_sync_n),

@@ -15,7 +15,7 @@ module lpc_pix_capture
   input  logic                       pix_frame_start,
   input  logic [10:0]                line_pixels,
   input  logic [11:0]                frame_lines,
-  output logic                       geometry_free,
+  output logic                       frame_begin,
 
   input  logic                       fifo_full,
   output logic                       fifo_write,
@@ -44,7 +44,6 @@ module lpc_pix_capture
 
   logic [9:0]                 last_column;
   logic [LINE_INDEX_BITS-1:0] last_line;
-  logic                       frame_begin;
   logic                       line_begin;
   logic                       line_refused;
   logic                       pixel_next;
@@ -85,7 +84,6 @@ module lpc_pix_capture
   assign take = frame_begin || line_begin || pixel_next;
   assign line_end = pixel_next && (pixel_count == last_column);
   assign frame_end = line_end && (line_index == last_line);
-  assign geometry_free = frame_begin || !in_frame;
 
   assign entry_index = frame_begin ? '0 : (line_begin ? line_index + 1'b1 : line_index);
   assign entry_tag = frame_begin ? frame_tag + 1'b1 : frame_tag;

@@ -11,14 +11,8 @@ module lpc_pix_intake
   input  logic                                  pix_valid,
   input  logic                                  pix_line_start,
   input  logic                                  pix_frame_start,
-  input  logic                                  geometry_toggle,
-  input  logic [10:0]                           held_line_pixels,
-  input  logic [11:0]                           held_frame_lines,
-  output logic                                  geometry_ack,
-  input  logic                                  reg_geometry_hold,
-  input  logic                                  reg_geometry_echo,
-  output logic                                  pix_geometry_hold,
-  output logic                                  pix_geometry_echo,
+  input  logic [10:0]                           reg_line_pixels,
+  input  logic [11:0]                           reg_frame_lines,
 
   input  logic                                  clk_free,
   input  logic                                  clk_core,
@@ -69,7 +63,7 @@ module lpc_pix_intake
   logic                       line_frame_start_held;
   logic                       end_pending;
   logic                       end_pending_sync;
-  logic                       geometry_free;
+  logic                       frame_begin;
   logic [10:0]                line_pixels;
   logic [11:0]                frame_lines;
   logic [1:0]                 table_valid;
@@ -81,81 +75,22 @@ module lpc_pix_intake
                              settings.gain_v, settings.gain_d, settings.gain_pitch,
                              settings.x_origin, settings.y_origin, settings.max_age};
 
-  // geometry from the register port
-  // Each geometry that arrives is acknowledged at once and kept in a second copy,
-  // so the port never waits for a frame to end, and it moves into use only between
-  // frames. Neither copy has a reset. The pixel side keeps its geometry through its
-  // own reset, because a frame start in the first cycle after that reset is counted
-  // before the port can send the geometry again.
-  logic        reg_geometry_in_reset;
-  logic        geometry_realign;
-  logic        geometry_arrived;
-  logic        geometry_fresh;
-  logic        geometry_take;
-  logic [10:0] next_line_pixels;
-  logic [11:0] next_frame_lines;
-
-  lpc_toggle_hold u_geometry_hold (
-    .clk             (clk_pix),
-    .rst_n           (rst_pix_n),
-    .partner_hold    (reg_geometry_hold),
-    .partner_echo    (reg_geometry_echo),
-    .hold            (pix_geometry_hold),
-    .echo            (pix_geometry_echo),
-    .partner_in_reset(reg_geometry_in_reset)
-  );
-
-  assign geometry_realign = pix_geometry_hold || reg_geometry_in_reset;
-
-  lpc_toggle_receive u_geometry_receive (
-    .clk    (clk_pix),
-    .rst_n  (rst_pix_n),
-    .realign(geometry_realign),
-    .toggle (geometry_toggle),
-    .arrived(geometry_arrived)
-  );
-
-  assign geometry_take = geometry_fresh && geometry_free;
-
-  always_ff @(posedge clk_pix or negedge rst_pix_n) begin
-    if (!rst_pix_n) begin
-      geometry_fresh <= 1'b0;
-      geometry_ack <= 1'b0;
-    end else begin
-      if (geometry_arrived) begin
-        geometry_fresh <= 1'b1;
-        geometry_ack <= !geometry_ack;
-      end else if (geometry_take) begin
-        geometry_fresh <= 1'b0;
-      end
-    end
-  end
-
-  logic clk_geometry_next;
+  // geometry copy
+  // Loaded from the register port without a synchronizer at each frame start and
+  // held for the whole frame. The registers change only between scans, so they are
+  // stable at a frame start. No reset, because a frame start loads it before any use.
   logic clk_geometry;
-
-  lpc_clock_gate u_geometry_next_gate (
-    .clk        (clk_pix),
-    .enable     (geometry_arrived),
-    .test_enable(scan_mode),
-    .gated_clk  (clk_geometry_next)
-  );
-
-  always_ff @(posedge clk_geometry_next) begin
-    next_line_pixels <= held_line_pixels;
-    next_frame_lines <= held_frame_lines;
-  end
 
   lpc_clock_gate u_geometry_gate (
     .clk        (clk_pix),
-    .enable     (geometry_take),
+    .enable     (frame_begin),
     .test_enable(scan_mode),
     .gated_clk  (clk_geometry)
   );
 
   always_ff @(posedge clk_geometry) begin
-    line_pixels <= next_line_pixels;
-    frame_lines <= next_frame_lines;
+    line_pixels <= reg_line_pixels;
+    frame_lines <= reg_frame_lines;
   end
 
   lpc_pix_capture u_capture (
@@ -167,7 +102,7 @@ module lpc_pix_intake
     .pix_frame_start      (pix_frame_start),
     .line_pixels          (line_pixels),
     .frame_lines          (frame_lines),
-    .geometry_free        (geometry_free),
+    .frame_begin          (frame_begin),
     .fifo_full            (fifo_full),
     .fifo_write           (fifo_write),
     .fifo_entry           (fifo_entry),

@@ -1,8 +1,8 @@
 // Register port on clk_reg. Registers that live here answer in the cycle after the
 // request. Core accesses and settings sets cross to the free clock by toggle
-// handshakes with held data (lpc_reg_core), and the geometry crosses to the pixel
-// side the same way. The port also holds the stop and soft reset bits, and raises
-// the stop request only when no handshake to the core is open.
+// handshakes with held data (lpc_reg_core), and the pixel side reads the geometry
+// registers at its frame starts. The port also holds the stop and soft reset bits,
+// and raises the stop request only when no handshake to the core is open.
 module lpc_reg_port
   import lpc_pkg::*;
 (
@@ -17,14 +17,8 @@ module lpc_reg_port
   output logic [31:0] reg_rdata,
 
   output logic [3:0]  soft_reset,
-  output logic        geometry_toggle,
-  output logic [10:0] held_line_pixels,
-  output logic [11:0] held_frame_lines,
-  input  logic        geometry_ack,
-  output logic        reg_geometry_hold,
-  output logic        reg_geometry_echo,
-  input  logic        pix_geometry_hold,
-  input  logic        pix_geometry_echo,
+  output logic [10:0] line_pixels,
+  output logic [11:0] frame_lines,
   input  logic        pix_in_reset,
   input  logic        ifm_in_reset,
   input  logic        xfer_in_reset,
@@ -443,81 +437,9 @@ module lpc_reg_port
     settings_sent <= control;
   end
 
-  // geometry handshake with the pixel side
-  // The pixel side counts with its own copy of LINE_PIXELS and FRAME_LINES. This
-  // handshake waits on clk_pix, which may stop, so it has its own reset exchange,
-  // and nothing else here waits for it.
-  logic pix_geometry_in_reset;
-  logic geometry_realign;
-  logic geometry_acked;
-  logic geometry_write;
-  logic geometry_dirty;
-  logic geometry_busy;
-  logic geometry_send;
-
-  lpc_toggle_hold u_geometry_hold (
-    .clk             (clk_reg),
-    .rst_n           (rst_reg_n),
-    .partner_hold    (pix_geometry_hold),
-    .partner_echo    (pix_geometry_echo),
-    .hold            (reg_geometry_hold),
-    .echo            (reg_geometry_echo),
-    .partner_in_reset(pix_geometry_in_reset)
-  );
-
-  assign geometry_realign = reg_geometry_hold || pix_geometry_in_reset;
-
-  lpc_toggle_receive u_geometry_ack_receive (
-    .clk    (clk_reg),
-    .rst_n  (rst_reg_n),
-    .realign(geometry_realign),
-    .toggle (geometry_ack),
-    .arrived(geometry_acked)
-  );
-
-  assign geometry_write = request && local_write
-                          && ((reg_addr == REG_LINE_PIXELS) || (reg_addr == REG_FRAME_LINES));
-  assign geometry_send = geometry_dirty && !geometry_busy && !geometry_realign;
-
-  // Both resets leave the geometry dirty, so the pixel side gets it again after either.
-  always_ff @(posedge clk_reg or negedge rst_reg_n) begin
-    if (!rst_reg_n) begin
-      geometry_dirty <= 1'b1;
-      geometry_busy <= 1'b0;
-      geometry_toggle <= 1'b0;
-    end else if (pix_geometry_in_reset) begin
-      geometry_dirty <= 1'b1;
-      geometry_busy <= 1'b0;
-    end else begin
-      if (geometry_write) begin
-        geometry_dirty <= 1'b1;
-      end else if (geometry_send) begin
-        geometry_dirty <= 1'b0;
-      end
-      if (geometry_send) begin
-        geometry_toggle <= !geometry_toggle;
-        geometry_busy <= 1'b1;
-      end else if (geometry_acked) begin
-        geometry_busy <= 1'b0;
-      end
-    end
-  end
-
-  // Held copy of the geometry in flight, clocked only when it is sent. It has no
-  // reset, so a reg reset never changes it under the pixel side.
-  logic clk_geometry;
-
-  lpc_clock_gate u_geometry_gate (
-    .clk        (clk_reg),
-    .enable     (geometry_send),
-    .test_enable(scan_mode),
-    .gated_clk  (clk_geometry)
-  );
-
-  always_ff @(posedge clk_geometry) begin
-    held_line_pixels <= control.line_pixels;
-    held_frame_lines <= control.frame_lines;
-  end
+  // geometry to the pixel side
+  assign line_pixels = control.line_pixels;
+  assign frame_lines = control.frame_lines;
 
   // stop request
   logic handshake_open;
