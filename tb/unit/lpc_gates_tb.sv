@@ -1043,35 +1043,15 @@ module lpc_gates_tb;
     .q          (ifm_storage)
   );
 
-  // The pixel side's two geometry copies have no reset, so their watches run
-  // through pixel resets.
-  lpc_gate_watch #(.WIDTH(23)) u_watch_geometry_sent (
-    .clk        (clk_reg),
-    .rst_n      (dut.rst_reg_sync_n),
-    .active     (1'b1),
-    .enable     (dut.u_reg_port.u_geometry_gate.enable),
-    .test_enable(scan_mode),
-    .d          ({dut.u_reg_port.control.line_pixels, dut.u_reg_port.control.frame_lines}),
-    .q          ({dut.u_reg_port.held_line_pixels, dut.u_reg_port.held_frame_lines})
-  );
-
-  lpc_gate_watch #(.WIDTH(23)) u_watch_geometry_next (
-    .clk        (clk_pix),
-    .rst_n      (1'b1),
-    .active     (1'b1),
-    .enable     (dut.u_pix_intake.u_geometry_next_gate.enable),
-    .test_enable(scan_mode),
-    .d          ({dut.held_line_pixels, dut.held_frame_lines}),
-    .q          ({dut.u_pix_intake.next_line_pixels, dut.u_pix_intake.next_frame_lines})
-  );
-
+  // The pixel side's geometry copy has no reset, so its watch runs through pixel
+  // resets.
   lpc_gate_watch #(.WIDTH(23)) u_watch_geometry (
     .clk        (clk_pix),
     .rst_n      (1'b1),
     .active     (1'b1),
     .enable     (dut.u_pix_intake.u_geometry_gate.enable),
     .test_enable(scan_mode),
-    .d          ({dut.u_pix_intake.next_line_pixels, dut.u_pix_intake.next_frame_lines}),
+    .d          ({dut.line_pixels, dut.frame_lines}),
     .q          ({dut.u_pix_intake.line_pixels, dut.u_pix_intake.frame_lines})
   );
 
@@ -1079,7 +1059,7 @@ module lpc_gates_tb;
     return u_watch_sent.errors + u_watch_settings.errors + u_watch_coef.errors + u_watch_answer.errors +
            u_watch_record.errors + g_watch_table[0].u_watch.errors + g_watch_table[1].u_watch.errors +
            u_watch_pix.errors + u_watch_ifm.errors
-           + u_watch_geometry_sent.errors + u_watch_geometry_next.errors + u_watch_geometry.errors;
+           + u_watch_geometry.errors;
   endfunction
 
   // resets, each held for the specification's four cycles of its clock
@@ -1408,9 +1388,9 @@ module lpc_gates_tb;
 
   // A reg reset in the middle of a frame changes nothing on the pixel side. The
   // frame keeps the geometry it started with, so its frame end is written with its
-  // last pixel, although the port sends the reset geometry and then a new one while
-  // the frame runs. The next frame is counted with the new geometry. RUN is 0 for
-  // the cut frame, so that only the pixel side sees it.
+  // last pixel, although the registers return to the reset geometry and then take
+  // a new one while the frame runs. The next frame is counted with the new geometry.
+  // RUN is 0 for the cut frame, so that only the pixel side sees it.
   bit          watch_entries = 1'b0;
   int          entry_starts = 0;
   int          entry_ends = 0;
@@ -1473,8 +1453,7 @@ module lpc_gates_tb;
     next = new(128, 4, 1'b1);
     send_frame(next, 1'b0);
     drain();
-    note($sformatf("geometry loads so far: %0d held, %0d arrived, %0d taken into use",
-                   u_watch_geometry_sent.loads, u_watch_geometry_next.loads, u_watch_geometry.loads));
+    note($sformatf("geometry loads so far: %0d", u_watch_geometry.loads));
   endtask
 
   // scan_mode opens every gate: with the enables low, each watched group must

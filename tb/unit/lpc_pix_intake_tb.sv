@@ -166,12 +166,6 @@ module lpc_pix_intake_tb;
   logic [FRAME_TAG_BITS-1:0]             output_frame = '0;
   logic [LINE_INDEX_BITS-1:0]            output_needed_index = '0;
   logic                                  output_active = 1'b0;
-  logic                                  geometry_toggle = 1'b0;
-  logic [10:0]                           held_line_pixels;
-  logic [11:0]                           held_frame_lines;
-  logic                                  geometry_ack;
-  logic                                  pix_geometry_hold;
-  logic                                  pix_geometry_echo;
 
   lpc_timebase u_timebase (
     .clk_free(clk_free),
@@ -202,14 +196,8 @@ module lpc_pix_intake_tb;
     .pix_valid          (pix_valid),
     .pix_line_start     (pix_line_start),
     .pix_frame_start    (pix_frame_start),
-    .geometry_toggle    (geometry_toggle),
-    .held_line_pixels   (held_line_pixels),
-    .held_frame_lines   (held_frame_lines),
-    .geometry_ack       (geometry_ack),
-    .reg_geometry_hold  (1'b0),
-    .reg_geometry_echo  (1'b1),
-    .pix_geometry_hold  (pix_geometry_hold),
-    .pix_geometry_echo  (pix_geometry_echo),
+    .reg_line_pixels    (settings.line_pixels),
+    .reg_frame_lines    (settings.frame_lines),
     .clk_free           (clk_free),
     .clk_core           (clk_core),
     .rst_core_n         (rst_core_n),
@@ -680,50 +668,18 @@ module lpc_pix_intake_tb;
     pix_was_out = rst_pix_n;
   end
 
-  // Register port stand-in: sends the geometry of the settings when it changes,
-  // and again after every pixel reset, one transfer at a time.
-  bit   geometry_busy = 1'b0;
-  bit   geometry_dirty = 1'b1;
-  logic geometry_ack_last = 1'b0;
+  // The settings stand in for the register port's geometry registers, and the
+  // pixel side must load them at every frame start that it counts.
+  bit geometry_loading = 1'b0;
 
-  always @(posedge clk_free) begin
-    if (pix_geometry_hold !== 1'b0) begin
-      geometry_busy = 1'b0;
-      geometry_dirty = 1'b1;
-    end else begin
-      if (geometry_ack !== geometry_ack_last) begin
-        geometry_busy = 1'b0;
-      end
-      if ({held_line_pixels, held_frame_lines} !== {settings.line_pixels, settings.frame_lines}) begin
-        geometry_dirty = 1'b1;
-      end
-      if (geometry_dirty && !geometry_busy) begin
-        held_line_pixels <= settings.line_pixels;
-        held_frame_lines <= settings.frame_lines;
-        geometry_toggle <= !geometry_toggle;
-        geometry_busy = 1'b1;
-        geometry_dirty = 1'b0;
-      end
+  always @(negedge clk_pix) begin
+    if (geometry_loading &&
+        {u_intake.line_pixels, u_intake.frame_lines} !== {settings.line_pixels, settings.frame_lines}) begin
+      fail($sformatf("the pixel side took %0d x %0d at a frame start, the registers hold %0d x %0d",
+                     u_intake.line_pixels, u_intake.frame_lines, settings.line_pixels, settings.frame_lines));
     end
-    geometry_ack_last = geometry_ack;
+    geometry_loading = rst_pix_n && u_intake.frame_begin;
   end
-
-  // The pixel side takes a new geometry only between frames, so a frame is sent
-  // only once it holds the settings' geometry.
-  task automatic settle_geometry();
-    int cycles;
-    cycles = 0;
-    while ((geometry_busy || geometry_dirty ||
-            {u_intake.line_pixels, u_intake.frame_lines} !== {settings.line_pixels, settings.frame_lines})
-           && cycles < 200) begin
-      @(posedge clk_free);
-      cycles++;
-    end
-    if (cycles >= 200) begin
-      fail($sformatf("the pixel side did not take the geometry %0d x %0d", settings.line_pixels,
-                     settings.frame_lines));
-    end
-  endtask
 
   // FIFO entries as written
   // The first pixel entry of each frame carries the frame-start bit, whether it is
@@ -989,13 +945,11 @@ module lpc_pix_intake_tb;
     check_latency = 1'b1;
     settings.line_pixels = 11'd1024;
     settings.frame_lines = 12'd4;
-    settle_geometry();
     send_frame(0, 0);
     send_frame(8, 300);
     wait_settled();
     settings.line_pixels = 11'd130;
     settings.frame_lines = 12'd9;
-    settle_geometry();
     send_frame(0, 0);
   endtask
 
@@ -1337,7 +1291,6 @@ module lpc_pix_intake_tb;
     rst_pix_pin_n = 1'b1;
     rst_ifm_pin_n = 1'b1;
     core_cycles(20);
-    settle_geometry();
 
     case (test)
       "basic": run_basic();

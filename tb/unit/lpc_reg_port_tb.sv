@@ -104,14 +104,8 @@ module lpc_reg_port_tb;
 
   // design
   settings_t   settings;
-  logic        geometry_toggle;
-  logic [10:0] held_line_pixels;
-  logic [11:0] held_frame_lines;
-  logic        geometry_ack;
-  logic        reg_geometry_hold;
-  logic        reg_geometry_echo;
-  logic        pix_geometry_hold;
-  logic        pix_geometry_echo;
+  logic [10:0] geometry_line_pixels;
+  logic [11:0] geometry_frame_lines;
   logic        stop_request;
   logic        core_stopped;
   logic        stop_hold;
@@ -137,14 +131,8 @@ module lpc_reg_port_tb;
     .reg_error         (reg_error),
     .reg_rdata         (reg_rdata),
     .soft_reset        (soft_reset),
-    .geometry_toggle   (geometry_toggle),
-    .held_line_pixels  (held_line_pixels),
-    .held_frame_lines  (held_frame_lines),
-    .geometry_ack      (geometry_ack),
-    .reg_geometry_hold (reg_geometry_hold),
-    .reg_geometry_echo (reg_geometry_echo),
-    .pix_geometry_hold (pix_geometry_hold),
-    .pix_geometry_echo (pix_geometry_echo),
+    .line_pixels       (geometry_line_pixels),
+    .frame_lines       (geometry_frame_lines),
     .pix_in_reset      (~rst_pix_n),
     .ifm_in_reset      (~rst_ifm_n),
     .xfer_in_reset     (~rst_xfer_n),
@@ -345,91 +333,19 @@ module lpc_reg_port_tb;
 
   always @(posedge clk_reg) begin
     if (started && ($isunknown(reg_ack) || $isunknown(reg_error) || $isunknown(reg_rdata) ||
-        $isunknown(soft_reset) || $isunknown(geometry_toggle) || $isunknown(reg_geometry_hold) ||
-        $isunknown(reg_geometry_echo) || $isunknown(stop_request) || $isunknown(rst_reg_n))) begin
+        $isunknown(soft_reset) || $isunknown(geometry_line_pixels) || $isunknown(geometry_frame_lines) ||
+        $isunknown(stop_request) || $isunknown(rst_reg_n))) begin
       fail("reg side unknown");
     end
   end
 
-  // pixel side stand-in: takes each geometry up to eight clk_pix cycles after it
-  // arrives, so that the port's wait for the acknowledge is exercised
-  logic        reg_seen_in_reset;
-  logic        pix_realign;
-  logic        geometry_arrived;
-  int          take_wait = -1;
-  logic [10:0] pix_line_pixels;
-  logic [11:0] pix_frame_lines;
-
-  lpc_toggle_hold u_pix_hold (
-    .clk             (clk_pix),
-    .rst_n           (rst_pix_n),
-    .partner_hold    (reg_geometry_hold),
-    .partner_echo    (reg_geometry_echo),
-    .hold            (pix_geometry_hold),
-    .echo            (pix_geometry_echo),
-    .partner_in_reset(reg_seen_in_reset)
-  );
-
-  assign pix_realign = pix_geometry_hold || reg_seen_in_reset;
-
-  lpc_toggle_receive u_pix_receive (
-    .clk    (clk_pix),
-    .rst_n  (rst_pix_n),
-    .realign(pix_realign),
-    .toggle (geometry_toggle),
-    .arrived(geometry_arrived)
-  );
-
-  always @(posedge clk_pix or negedge rst_pix_n) begin
-    if (!rst_pix_n) begin
-      geometry_ack <= 1'b0;
-      take_wait = -1;
-    end else if (pix_realign) begin
-      take_wait = -1;
-    end else if (geometry_arrived) begin
-      if (take_wait >= 0) begin
-        fail("a geometry arrived before the pixel side took the one before");
-      end
-      take_wait = $urandom_range(8);
-    end else if (take_wait > 0) begin
-      take_wait--;
-    end else if (take_wait == 0) begin
-      pix_line_pixels <= held_line_pixels;
-      pix_frame_lines <= held_frame_lines;
-      geometry_ack <= !geometry_ack;
-      take_wait = -1;
-    end
-  end
-
-  // The held geometry changes only at an edge that sends it, never in a reg reset.
-  logic [22:0] held_last;
-  logic        send_last = 1'b0;
-
-  always @(negedge clk_reg) begin
-    if (started && send_last !== 1'b1 && {held_line_pixels, held_frame_lines} !== held_last) begin
-      fail("held geometry changed without a send");
-    end
-    held_last = {held_line_pixels, held_frame_lines};
-    send_last = dut.geometry_send;
-  end
-
-  always @(posedge clk_reg) begin
-    if (dut.geometry_acked && !dut.geometry_busy) begin
-      fail("geometry acknowledge arrived with no geometry in flight");
-    end
-  end
-
-  // the pixel side holds the registers' geometry once the handshake is idle
+  // The pixel side reads LINE_PIXELS and FRAME_LINES at its frame starts, so the
+  // geometry outputs must show the registers at once, the reset values after a reg
+  // reset and nothing else.
   task automatic check_pix_geometry(input string when);
-    int cycles;
-    cycles = 0;
-    while ((dut.geometry_dirty || dut.geometry_busy || dut.geometry_realign) && cycles < 100) begin
-      @(posedge clk_reg);
-      cycles++;
-    end
-    if (pix_line_pixels !== model.line_pixels || pix_frame_lines !== model.frame_lines) begin
-      fail($sformatf("pixel side holds %0d x %0d %s, registers %0d x %0d", pix_line_pixels, pix_frame_lines,
-                     when, model.line_pixels, model.frame_lines));
+    if (geometry_line_pixels !== model.line_pixels || geometry_frame_lines !== model.frame_lines) begin
+      fail($sformatf("geometry to the pixel side is %0d x %0d %s, registers %0d x %0d", geometry_line_pixels,
+                     geometry_frame_lines, when, model.line_pixels, model.frame_lines));
     end
   endtask
 
