@@ -114,11 +114,12 @@ set_false_path -hold -from [get_ports {rst_core_n rst_pix_n rst_ifm_n rst_reg_n 
 
 # Crossings
 # The five clocks are unrelated. Every path between two of them ends in a
-# synchronizer first stage, or carries data that is held until a synchronized
-# pointer, toggle or level has moved. Each pair is bounded by one period of the
-# faster clock, so that Gray pointer bits and a toggle with its held data never
-# arrive a cycle apart, and has no hold check, which is meaningless between
-# unrelated edges.
+# synchronizer first stage, carries data that is held until a synchronized
+# pointer, toggle or level has moved, or carries the geometry registers, which
+# change only between scans. Each pair is bounded by one period of the faster
+# clock, so that Gray pointer bits and a toggle with its held data never arrive a
+# cycle apart, and has no hold check, which is meaningless between unrelated
+# edges.
 
 # Pixel FIFO write pointer (Gray), line-start toggle with its held record, and
 # the pixel side's held-in-reset level, into the core
@@ -146,13 +147,14 @@ set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
 set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk_core] -to [get_clocks clk_reg]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
 
-# Geometry toggle with its held data, held-in-reset level and echo, and the
-# pixel soft reset into the pixel side's reset synchronizer
+# LINE_PIXELS and FRAME_LINES into the pixel side's copy, which is loaded only at
+# a frame start and held to the frame's end. The registers change only between
+# scans, so they are still at that edge. Also the pixel soft reset into the pixel
+# side's reset synchronizer.
 set_max_delay -ignore_clock_latency $pix_period -from [get_clocks clk_reg] -to [get_clocks clk_pix]
 set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_pix]
 
-# Geometry acknowledge toggle, held-in-reset level and echo, and the pixel side
-# in reset, each into a clk_reg synchronizer
+# Pixel side in reset, a level into a clk_reg synchronizer
 set_max_delay -ignore_clock_latency $pix_period -from [get_clocks clk_pix] -to [get_clocks clk_reg]
 set_false_path -hold -from [get_clocks clk_pix] -to [get_clocks clk_reg]
 

@@ -39,10 +39,7 @@ from = ["u_core_stop.stopped", "u_reg_port.stop_request",
         "u_reg_port.access_toggle", "u_reg_port.settings_toggle",
         "u_reg_port.u_core.answer_toggle", "u_reg_port.u_core.settings_ack_toggle",
         "u_reg_port.u_hold.hold", "u_reg_port.u_hold.echo",
-        "u_reg_port.u_core.u_hold.hold", "u_reg_port.u_core.u_hold.echo",
-        "u_reg_port.geometry_toggle", "u_pix_intake.geometry_ack",
-        "u_reg_port.u_geometry_hold.hold", "u_reg_port.u_geometry_hold.echo",
-        "u_pix_intake.u_geometry_hold.hold", "u_pix_intake.u_geometry_hold.echo"]
+        "u_reg_port.u_core.u_hold.hold", "u_reg_port.u_core.u_hold.echo"]
 reason = "Gray FIFO pointers, handshake toggles, held-in-reset levels and the pending frame end, each through its own lpc_sync"
 
 [[crossing]]
@@ -61,8 +58,7 @@ reason = "soft resets into the other domains' reset synchronizers, and each doma
 [[crossing]]
 scheme = "qualified"
 from = ["u_reg_port.settings_sent", "u_reg_port.access_index", "u_reg_port.access_write",
-        "u_reg_port.access_data", "u_reg_port.access_select", "u_reg_port.u_core.answer_data",
-        "u_reg_port.held_line_pixels", "u_reg_port.held_frame_lines"]
+        "u_reg_port.access_data", "u_reg_port.access_select", "u_reg_port.u_core.answer_data"]
 reason = "held data of the register port's toggle handshakes, taken only on the synchronized toggle"
 
 [[crossing]]
@@ -71,3 +67,14 @@ from = ["u_pix_intake.u_fifo.storage", "u_ifm_capture.u_fifo.storage",
         "u_pix_intake.u_capture.line_index_held", "u_pix_intake.u_capture.line_frame_held",
         "u_pix_intake.u_capture.line_frame_start_held"]
 reason = "FIFO words read behind the synchronized write pointer, and the line-start data held with its toggle"
+
+# LINE_PIXELS (control bits 262:252) and FRAME_LINES (251:240) into the pixel
+# side's geometry copy
+[[crossing]]
+scheme = "static"
+from = ["u_reg_port.control[262]", "u_reg_port.control[261]", "u_reg_port.control[260]", "u_reg_port.control[259]", "u_reg_port.control[258]",
+        "u_reg_port.control[257]", "u_reg_port.control[256]", "u_reg_port.control[255]", "u_reg_port.control[254]", "u_reg_port.control[253]",
+        "u_reg_port.control[252]", "u_reg_port.control[251]", "u_reg_port.control[250]", "u_reg_port.control[249]", "u_reg_port.control[248]",
+        "u_reg_port.control[247]", "u_reg_port.control[246]", "u_reg_port.control[245]", "u_reg_port.control[244]", "u_reg_port.control[243]",
+        "u_reg_port.control[242]", "u_reg_port.control[241]", "u_reg_port.control[240]"]
+reason = "The pixel side loads its own copy of LINE_PIXELS and FRAME_LINES only at a frame start, through a clock gate that the frame start enables, and counts the whole frame with that copy. The geometry may change only between scans (Integration notes, section Bring-up), so the registers are still at every frame start. The RTL does not enforce this for a reg reset, which returns the registers to their reset values asynchronously and can meet a frame start at the pins. That frame may then take a mix of old and new values. The RUN = 0 that the reset brings makes the core give up the rest of it, and a line of it that leaves the east port before then is flagged wherever the mixed count cut or dropped an input line that it needs."
