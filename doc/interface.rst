@@ -565,15 +565,16 @@ may reach the core or be dropped in the realignment. If it arrives, the frame
 yields at most its line 0, flagged, and otherwise nothing. The frame start
 offered in the first cycle after the reset is taken either way.
 
-The pixel side counts each frame with the LINE_PIXELS and FRAME_LINES that it
-held at the frame start, and takes a newly written geometry only between frames
-(specification, section Input lines and frames). A reg reset in the middle of a
-frame therefore leaves that frame's counting alone, and the frame still ends at
-its own last pixel while the register port already reads the reset values 1,024
-and 64. The next frame is counted with the geometry that the port has sent by
-then, the reset values or what software has written since. A pixel reset keeps
-the pixel side's geometry, so the frame start offered in the first cycle after
-it is counted with the geometry from before the reset.
+The pixel side counts each frame with the LINE_PIXELS and FRAME_LINES that the
+registers hold at its frame start (specification, section Input lines and
+frames). A reg reset in the middle of a frame therefore leaves that frame's
+counting alone, and the frame still ends at its own last pixel while the register
+port already reads the reset values 1,024 and 64. The next frame is counted with
+the reset values or with what software has written since. A reg reset that meets
+a frame start at the pins may give that frame a mix of the old and the reset
+values. Its lines are then flagged wherever that count cut or dropped an input
+line that they need, and the rest of the frame is given up once the core holds
+RUN = 0.
 
 A pixel reset ends the frame in progress at once. The output lines that the cut
 frame still yields leave the east port without waiting for another frame start,

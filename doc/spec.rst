@@ -181,18 +181,10 @@ still arrives later finds the frame closed and is dropped. The core side therefo
 learns of every frame end, even when the last lines were lost and clk_pix has
 stopped, and the index in every entry keeps line numbers right after an overflow.
 
-The pixel side counts with a copy of LINE_PIXELS and FRAME_LINES of its own, so
-that every frame is counted with one geometry. The register port sends the two by a
-toggle handshake with held data at the end of the answer cycle of a write to
-either, and again after a reset of either side once both sides have seen it end
-(section Resets). A copy reaches the pixel side at the fourth clk_pix edge after it
-is sent and is acknowledged there. A copy written while another is in flight waits
-for that acknowledge and is sent at the fifth clk_reg edge after it. The pixel side
-takes the newest copy into use only between frames, at a frame start or in a cycle
-in which no frame is open. A frame whose first pixel is transferred at the fourth
-clk_pix edge after the send or later is therefore counted with the new geometry,
-and a frame in progress keeps its own. While clk_pix is stopped the copy waits,
-and these edges count from the restart.
+The pixel side takes LINE_PIXELS and FRAME_LINES from the registers at each frame
+start and counts that frame with them to its end. A geometry written between scans
+therefore takes effect at the next frame start at the pixel pins, on whichever
+clk_pix edge it comes.
 
 LINE_PIXELS is even and lies in 128 .. 1,024. FRAME_LINES lies in 4 .. 4,095.
 Consecutive line starts are at least LINE_PIXELS clk_pix cycles apart. The filter
@@ -599,9 +591,7 @@ edge of the domain's clock after the pin rises or the soft bit clears, and a
 transfer offered at those two edges may be lost.
 
 Control flops and all state that carries from one line to the next have the reset.
-Pipeline data and storage that is always written before it is read have none. The
-pixel side's geometry is the exception. It has no reset, so that a frame start in
-the first cycle after a pixel reset is counted with the geometry from before it.
+Pipeline data and storage that is always written before it is read have none.
 
 After a core reset, STATUS.CORE_RESET stays set for about five clk_reg cycles
 while the two sides of the register port confirm each other's reset, and core
@@ -650,9 +640,7 @@ ignores those changes while the level is high.
        restart, and the pixel side writes up to 16 entries from slot 0 and then
        drops pixels, as during any stop. The core treats the line in progress
        as cut, so it is damaged, and the frame's later lines as missing. A second
-       line start while the exchange is still open is lost. The pixel side keeps
-       its geometry, and the register port sends it again once the geometry
-       handshake has seen the reset end.
+       line start while the exchange is still open is lost.
    * - ifm
      - The sample side returns to reset, its FIFO is realigned in the same way,
        and the newest sample in the core is kept. Lines are flagged stale only if
@@ -663,10 +651,7 @@ ignores those changes while the level is high.
        realign their toggle copies on the held-in-reset level. The port then sends
        the reset settings, with RUN = 0, and clears STOP, which restarts a stopped
        core. The pixel side goes on counting the frame in progress with its own
-       geometry. The port sends it the reset geometry, which it takes between
-       frames like any other copy, so a geometry that software writes again in
-       time for the next frame start (section Input lines and frames) is the one
-       used there.
+       geometry, and the next frame start takes the registers as they are then.
    * - xfer
      - The pass-through's control bits return to 0 and its data holds. Nothing else
        is affected.
