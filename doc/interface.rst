@@ -572,9 +572,8 @@ counting alone, and the frame still ends at its own last pixel while the registe
 port already reads the reset values 1,024 and 64. The next frame is counted with
 the reset values or with what software has written since. A reg reset that meets
 a frame start at the pins may give that frame a mix of the old and the reset
-values. Its lines are then flagged wherever that count cut or dropped an input
-line that they need, and the rest of the frame is given up once the core holds
-RUN = 0.
+values. The lines that such a frame gives before the core holds the reset's
+RUN = 0 are left open, and the rest of the frame is given up.
 
 A pixel reset ends the frame in progress at once. The output lines that the cut
 frame still yields leave the east port without waiting for another frame start,

@@ -77,4 +77,4 @@ from = ["u_reg_port.control[262]", "u_reg_port.control[261]", "u_reg_port.contro
         "u_reg_port.control[252]", "u_reg_port.control[251]", "u_reg_port.control[250]", "u_reg_port.control[249]", "u_reg_port.control[248]",
         "u_reg_port.control[247]", "u_reg_port.control[246]", "u_reg_port.control[245]", "u_reg_port.control[244]", "u_reg_port.control[243]",
         "u_reg_port.control[242]", "u_reg_port.control[241]", "u_reg_port.control[240]"]
-reason = "The pixel side loads its own copy of LINE_PIXELS and FRAME_LINES only at a frame start, through a clock gate that the frame start enables, and counts the whole frame with that copy. The geometry may change only between scans (Integration notes, section Bring-up), so the registers are still at every frame start. The RTL does not enforce this for a reg reset, which returns the registers to their reset values asynchronously and can meet a frame start at the pins. That frame may then take a mix of old and new values. The RUN = 0 that the reset brings makes the core give up the rest of it, and a line of it that leaves the east port before then is flagged wherever the mixed count cut or dropped an input line that it needs."
+reason = "The pixel side loads its own copy of LINE_PIXELS and FRAME_LINES only at a frame start, through a clock gate that the frame start enables, and counts the whole frame with that copy. The geometry may change only between scans (Integration notes, section Bring-up), so the registers are still at every frame start. The RTL does not enforce this for a reg reset, which returns the registers to their reset values asynchronously and can meet a frame start at the pins. That frame may then take a mix of old and new values, and the lines that it gives are left open until the RUN = 0 that the reset brings reaches the core, which then gives up the rest of the frame."
