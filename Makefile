@@ -576,9 +576,9 @@ grade-signoff: handoff check-floorplan
 
 # A level already released must rebuild its released layout: its final DEF is
 # compared with the released one's sha256.
-lpc_RELEASED := released/lpc_release_1_7.sha256
-lpc100_RELEASED := released/lpc100_release_1_7.sha256
-lpc5_RELEASED := released/lpc5_release_1_7.sha256
+lpc_RELEASED := released/lpc_release_1_8.sha256
+lpc100_RELEASED := released/lpc100_release_1_8.sha256
+lpc5_RELEASED := released/lpc5_release_1_8.sha256
 
 check-released: $(FINAL)/lpc.gds
 	@if [ -z "$($(GRADE)_RELEASED)" ]; then echo "released: $(GRADE) has no released layout to match"; \
