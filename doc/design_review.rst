@@ -719,9 +719,10 @@ the same columns, and each is covered by a check that fails on the release 1.6 R
        passed the issued count, the fetch stopped and the RUN = 0 acknowledge never
        came. A reg reset in an output line did the same through the reset settings.
      - A frame cut by RUN = 0 gives no further line: a plan not yet started is
-       dropped and the frame's banks are freed. The predictor ends each line on the
-       geometry its plan was made from, and a RUN = 0 applied while the root gate is
-       closed reaches the gated logic at the first edge after the restart.
+       dropped and the frame's banks are freed. The predictor ends each line on
+       LINE_PIXELS as it stands, which cannot change while a frame's lines are
+       issued, and a RUN = 0 applied while the root gate is closed reaches the
+       gated logic at the first edge after the restart.
      - test=repairs (RUN = 0 at 420 -> 270, 256 -> 156 and 256 -> 300 x 5, a reg
        reset at six points of an output line, RUN = 0 inside a core stop), and the
        core stop unit bench
@@ -752,11 +753,62 @@ the same columns, and each is covered by a check that fails on the release 1.6 R
        never written and the change reached the FIFO's write pointers and the
        storage clock gate's enable unsynchronized. The crossing check passed it
        under a static waiver whose reason did not hold for a reset.
-     - The register port sends a held copy of LINE_PIXELS and FRAME_LINES by a
-       toggle handshake, the pixel side takes it into a copy of its own and uses
-       it only between frames, and no reg reset reaches the pixel side. The static
-       waiver is gone, and the handshake's crossings are listed with reasons that
-       the RTL enforces.
+     - The pixel side counts each frame with a copy of its own, loaded from the
+       registers at the frame start, so a reg reset never changes a frame in
+       progress (row 61 gives the load). The static entry names only the
+       geometry bits and gives the reset case that the RTL does not enforce.
      - the whole-block unit bench (lpc_gates_tb +test=reg_reset), the register
        port's unit bench, and the sign-off's crossing check. No effect shows at the
        ports, since a reg reset also clears RUN.
+
+Faults found in the RTL of release 1.7
+======================================
+
+Two faults were found in the release 1.7 RTL on legal input, and a third came up
+while the second was repaired. Each is covered by a check that fails on the
+release 1.7 RTL (runs/rtl_repairs_1_8.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 9 33 30 24
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - 61
+     - serious
+     - A 256 x 6 scan ends and clk_pix stops, LINE_PIXELS = 284 is written under
+       RUN = 0, and the next scan's frame start comes on the first clk_pix edge of
+       the restart: the pixel side still counted 256 x 6, because its copy arrived
+       by a handshake that moves only on clk_pix edges, and all six lines came out
+       flagged. Raising FRAME_LINES lost the frame's last lines in the same way.
+     - The handshake is gone. The pixel side loads LINE_PIXELS and FRAME_LINES
+       from the registers at each frame start, through a clock gate that the frame
+       start enables, and counts the frame with that copy. The crossing is listed
+       as static, with the reg-reset case that the RTL does not enforce.
+     - test=repairs (284 x 6, 256 x 6 and 256 x 9 after a stopped clk_pix, frame
+       start on the first edge), and the unit benches of the intake, the register
+       port and the whole block
+   * - 62
+     - serious
+     - Frame B cut by RUN = 0 in line 1, frames C to E while RUN is 0, then frame
+       F: F's lines 0 and 1 took B's filter results, which had the same 2-bit
+       pixel-side tag and index, and came out unflagged at B's positions. Frames
+       of one or two lines, cut by the next frame start, did the same.
+     - Each line start empties the result table entry of its parity, so a valid
+       entry is always the newest line of that parity. The writer may copy only
+       from the second cycle of a line, two edges after the entry is emptied.
+     - test=repairs (both cases), and the intake's unit bench, which checks the
+       two-edge order in every test
+   * - 63
+     - serious
+     - RUN = 0 while the intake was two frames ahead of the output frame moved
+       the read side to the intake's frame, and the banks of the old output frame
+       then carried the tag output_frame + 2. They were kept, later frames lost
+       lines for want of a bank, and four frames on their old lines came out
+       unflagged as lines of a new frame.
+     - A bank two frames ahead of the output frame is kept only while the
+       intake's own count is two ahead as well.
+     - test=repairs (a stalled east port with RUN = 0 as the stall ends)

@@ -20,8 +20,9 @@ leave the predictor, never came. The reset settings after a reg reset (1,024 x
 64 with RUN = 0) did the same when they met a plan being made.
 
 A frame cut by RUN = 0 now gives no further line. A plan not yet started is
-dropped and the frame's banks are freed, the predictor ends each line on the
-geometry its plan was made from, and a RUN = 0 that the core takes while its
+dropped and the frame's banks are freed, the predictor ends each line on
+LINE_PIXELS as it stands, which no longer changes while a frame's lines are
+issued, and a RUN = 0 that the core takes while its
 root gate is closed reaches the gated logic at the first edge after the restart
 (one flop in lpc_core_stop). The run test=cut_frame plays RUN = 0 at 420 -> 270,
 256 -> 156 and 256 -> 300 x 5, a reg reset at six points of an output line, and
