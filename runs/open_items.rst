@@ -72,16 +72,41 @@ Noticed in release 1.7
   three frames ahead, which can lose one more frame than strictly needed.
 * The filter-result copy still compares the pixel side's 2-bit frame tags. An alias
   there needs four frames without a result of the same line-index parity.
+  Release 1.8 repairs it (design review, row 62).
 * The pixel side's geometry is unknown from power-up until the first handshake,
   about 0.3 to 0.5 us after the resets, and a frame that starts within four clk_pix
   edges of a restart of clk_pix is counted with the geometry held before a change
-  made while clk_pix was stopped.
+  made while clk_pix was stopped. Release 1.8 removes the handshake (row 61).
 * The top-level testbench has no port-level check of the pixel side's geometry
   across a reg reset, since none shows at the ports; the whole-block unit bench
   holds that case.
 * The mutant that inverts the pixel side's geometry acknowledge survives the
   top-level testbench on ``lpc5``: the handshake only paces the transfers, and in
-  RTL simulation a copy taken early reads the same data.
+  RTL simulation a copy taken early reads the same data. The handshake is gone in
+  release 1.8.
 * The reset-tree stage merges a bypass mux that synthesis copied (flow/reset_trees.tcl).
   Its stop on two muxes that differ was not seen to fail on a bad input.
 * No design review was made of the release 1.7 changes before the work began.
+
+Noticed in release 1.8
+======================
+
+* The geometry crossing is static. A reg reset returns LINE_PIXELS and
+  FRAME_LINES to their reset values asynchronously, and a frame start at the pins
+  in the same clk_pix cycle can take a mix of old and reset values. That frame's
+  lines can then come out flagged or be missing until the reset's RUN = 0 reaches
+  the core. RTL simulation can't produce the case, and no test has it.
+* The geometry scenes start the frame on the first clk_pix edge of a restart only,
+  not on edges 2 to 20, after stops of about 48 us.
+* The writer's first copy of a line comes two free-clock edges after the line start
+  empties its table entry, which is exactly what the one-period bound on the two
+  crossings needs, with no spare edge. The unit bench checks the order where both
+  crossings resolve together.
+* A core stop that holds the writer in a line while the next line start of the same
+  parity arrives loses that line's result, and the line settles damaged. A result
+  of a later frame could still match a whole line that never got its own result, if
+  a core stop holds the writer in that line's last 16 pixels; no case was found in
+  which its neighbours are not flagged as well.
+* The release 1.8 layouts were routed from a run whose constraints differed from
+  the committed ones only in comments. The route stage saw the same clock-tree
+  database and was not redone, and the released checksums are of those DEFs.
