@@ -60,10 +60,12 @@ lpc_ROUTE_REPAIR := failing
 # With the release 1.7 RTL the stamp table's 81 flops behind each of its gates
 # spread over 250 x 810 um, the builder's default slew aim left root stages near
 # 0.35 ns, and clk_core reached 3.603 ns at ss. The slew aim and the size-16 cells
-# on long clock nets that serve lpc5 (runs/lpc5_first.rst) took it to 3.300 ns;
-# centring the root gate as well gave 3.333 ns and is left off.
+# on long clock nets that serve lpc5 (runs/lpc5_first.rst) took it to 3.300 ns.
+# The release 1.8 RTL gave 3.516 ns with the root gate where the placer left it,
+# and 3.248 ns with the gate in the middle of its sinks' box.
 lpc_TREE_SLEW := 0.15
 lpc_LONG_CLOCK_NET := 400
+lpc_ROOT_GATE_CENTRED := 1
 
 # lpc100: clk_core at 100 MHz (10.000 ns)
 lpc100_CORE_PERIOD := 10.000
@@ -99,8 +101,12 @@ lpc5_FLOORPLAN_SETUP_MARGIN := 0.3
 lpc5_MACRO_CLOCK_DRIVER := sky130_fd_sc_hd__clkbuf_16
 lpc5_MACRO_CLOCK_SLEW := 0.150
 lpc5_ROOT_GATE_CENTRED := 1
-lpc5_TREE_SLEW := 0.15
-lpc5_LONG_CLOCK_NET := 400
+# With the release 1.8 RTL the 0.15 ns slew aim and size 16 over 400 um gave
+# 3.798 ns, every clk_core sink between 3.3 and 3.8 ns behind a tree 14 to 19
+# levels deep. A 0.12 ns aim, size 16 over 250 um and the root gate in the middle
+# of its sinks' box gave 3.446 ns (runs/release_1_8.rst).
+lpc5_TREE_SLEW := 0.12
+lpc5_LONG_CLOCK_NET := 250
 lpc5_ROUTE_SETUP_MARGIN := 0
 lpc5_SCAN_ENABLE_TREE := 0
 lpc5_TREE_REPAIR := all

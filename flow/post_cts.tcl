@@ -87,6 +87,23 @@ set_case_analysis 0 [get_ports scan_mode]
 if {$::env(LPC_SCAN_ENABLE_TREE)} {
   port_tree scan_en
 }
+
+# Every other input port must reach a buffer before any logic. The placement's
+# repair takes out the input buffer of a port whose only load is one gate (it
+# left rst_pix_n on an a21boi of lpc100), so such a port gets a tree of its own,
+# which later repairs keep.
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set port_name [$bterm getName]
+  if {[$bterm getIoType] ne "INPUT" || [string match clk_* $port_name] || $port_name in {scan_mode scan_en}} {
+    continue
+  }
+  set loads [lmap iterm [[$bterm getNet] getITerms] {
+    expr {[$iterm isInputSignal] && [tree_repeater [$iterm getInst]] eq "" ? $iterm : [continue]}
+  }]
+  if {[llength $loads] > 0} {
+    port_tree $port_name
+  }
+}
 repair_design
 
 # Setup and hold at both corners, hold with HOLD_SLACK_MARGIN in hand
