@@ -106,6 +106,13 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 }
 repair_design
 
+# Hold from the scan inputs is repaired with 0.15 ns more in hand. The first flop
+# of chain 2 lost 0.12 ns of hold slack at ff between this estimate and the
+# routed extraction on lpc and lpc100, and ended 0.02 ns short.
+foreach clock $chain_clocks chain {0 1 2 3 4 5 6 7 8 9} {
+  set_input_delay {*}[at_mean_arrival $clock] -min -0.15 [get_ports "scan_in\[$chain\]"]
+}
+
 # Setup and hold at both corners, hold with HOLD_SLACK_MARGIN in hand
 repair_timing_helper
 detailed_placement
