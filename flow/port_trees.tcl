@@ -34,7 +34,9 @@ proc port_tree {port_name} {
 
   set settings [tree_settings]
   set slew_target [dict get $settings slew_target]
-  set prefix ${port_name}_tree_
+  # Bus brackets stay out of cell names, which extraction and the power run
+  # would otherwise have to match escaped
+  set prefix [string map {[ _ ] _} $port_name]_tree_
 
   # Every pin sees the port as before. Inverted pins, if any, hang on the top cell.
   set direct [lmap sink $sinks {expr {[lindex $sink 1] ? [continue] : [lindex $sink 0]}}]
