@@ -22,6 +22,8 @@ LOGS := $(BUILD)/orfs/logs/sky130hd/lpc/base
 PYTHON ?= python3
 
 export LPC_BUILD := $(abspath $(BUILD))
+# A stage setting that flow/config.mk does not carry; settings/cts.txt holds its value
+export LPC_SMALL_LEAF_SPAN := $($(GRADE)_SMALL_LEAF_SPAN)
 
 # Kit views
 PDK_LIBS := $(PDK_ROOT)/sky130A/libs.ref
@@ -71,7 +73,7 @@ $(foreach grade,$(GRADES),$(eval $(call grade_target,$(grade))))
 # that grade alone
 SETTINGS_synth = $(SYNTH) -sdc $(FUNC_SDC) -rtl $(RTL)
 SETTINGS_floorplan = grade $(GRADE), setup margin at the floorplan $($(GRADE)_FLOORPLAN_SETUP_MARGIN)
-SETTINGS_cts = grade $(GRADE), setup margin $($(GRADE)_SETUP_MARGIN), repair $($(GRADE)_TREE_REPAIR), scan-enable tree $($(GRADE)_SCAN_ENABLE_TREE)$(if $($(GRADE)_MACRO_CLOCK_DRIVER), and SRAM clock drivers $($(GRADE)_MACRO_CLOCK_DRIVER))$(if $($(GRADE)_ROOT_GATE_CENTRED), and the root gate centred)$(if $($(GRADE)_TREE_SLEW), and tree slew $($(GRADE)_TREE_SLEW))$(if $($(GRADE)_LONG_CLOCK_NET), and size 16 on clock nets over $($(GRADE)_LONG_CLOCK_NET) um)$(if $($(GRADE)_SPARE_PITCH), and spare islands at $($(GRADE)_SPARE_PITCH) um)
+SETTINGS_cts = grade $(GRADE), setup margin $($(GRADE)_SETUP_MARGIN), repair $($(GRADE)_TREE_REPAIR), scan-enable tree $($(GRADE)_SCAN_ENABLE_TREE)$(if $($(GRADE)_MACRO_CLOCK_DRIVER), and SRAM clock drivers $($(GRADE)_MACRO_CLOCK_DRIVER))$(if $($(GRADE)_ROOT_GATE_CENTRED), and the root gate centred)$(if $($(GRADE)_TREE_SLEW), and tree slew $($(GRADE)_TREE_SLEW))$(if $($(GRADE)_LONG_CLOCK_NET), and size 16 on clock nets over $($(GRADE)_LONG_CLOCK_NET) um)$(if $($(GRADE)_SMALL_LEAF_SPAN), and size 4 on leaves over $($(GRADE)_SMALL_LEAF_SPAN) um)$(if $($(GRADE)_SPARE_PITCH), and spare islands at $($(GRADE)_SPARE_PITCH) um)
 SETTINGS_grt = grade $(GRADE), setup margin at global route $($(GRADE)_ROUTE_SETUP_MARGIN), repair $($(GRADE)_ROUTE_REPAIR)
 
 $(BUILD)/settings/%.txt: FORCE

@@ -73,6 +73,9 @@ lpc100_FUNC_SDC := constraints/lpc100_func.sdc
 lpc100_DESIGN := design_lpc100.json
 lpc100_DIE_AREA := $(lpc_DIE_AREA)
 lpc100_CORE_AREA := $(lpc_CORE_AREA)
+# A size-2 leaf drove seven flops over 84 um at 159 ps of typical slew
+# (runs/release_1_8.rst).
+lpc100_SMALL_LEAF_SPAN := 60
 # 9.95 ns divides neither clk_reg's 40 ns nor clk_ifm's 50 ns, so that their
 # crossings are seen at walking core phases; the workload runs at 10.000 ns.
 lpc100_BENCH_PERIOD := 9.95

@@ -116,6 +116,39 @@ foreach clock $chain_clocks chain {0 1 2 3 4 5 6 7 8 9} {
 # Setup and hold at both corners, hold with HOLD_SLACK_MARGIN in hand
 repair_timing_helper
 detailed_placement
+
+# Weak leaves. The repairs can move a flop away from its leaf, and on lpc100 a
+# clkbuf_2 then drove seven flops over 84 um at 159 ps of typical slew, past the
+# 150 ps limit. A level that gives a span has every size-2 leaf driver of a
+# longer net take size 4, in place.
+if {[info exists ::env(LPC_SMALL_LEAF_SPAN)] && $::env(LPC_SMALL_LEAF_SPAN) ne ""} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set resized 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_leaf_* [$inst getName]] || ![regexp {^(sky130_fd_sc_hd__clk(buf|inv))_2$} [[$inst getMaster] getName] -> family]} {
+      continue
+    }
+    set net [[lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getNet]
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {$found} {
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+    if {$span > $::env(LPC_SMALL_LEAF_SPAN)} {
+      $inst swapMaster [[ord::get_db] findMaster ${family}_4]
+      incr resized
+    }
+  }
+  puts "Weak leaves: $resized size-2 leaf drivers now of size 4"
+  detailed_placement
+}
+
 check_placement -verbose
 foreach inst [[ord::get_db_block] getInsts] {
   if {[string match spare_* [$inst getName]]} {

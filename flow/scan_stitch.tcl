@@ -30,6 +30,26 @@ proc only_reader {net} {
   return ""
 }
 
+# The flop that drives a net through buffers and inverters, or ""
+proc net_source {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [is_scan_flop $driver]} {
+      return $driver
+    }
+    if {![regexp {__(clk)?(buf|inv|dly[a-z0-9]+)_[0-9]+$} [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
 # Scan flops by clock
 set domains {}
 foreach inst [$block getInsts] {
@@ -144,6 +164,20 @@ foreach {clock count} $plan {
     error "no scan flop runs on $clock"
   }
   foreach chain [chains_of [dict get $domains $clock] $count] {
+    # No chain ends on a flop that takes its data from another clock, such as
+    # the pixel side's geometry copy: the nearest flop that does not moves to
+    # the end.
+    set last [expr {[llength $chain] - 1}]
+    for {set k $last} {$k > 0} {incr k -1} {
+      set source [net_source [[[lindex $chain $k] findITerm D] getNet]]
+      if {$source eq "" || [register_clock $source] eq $clock} {
+        break
+      }
+    }
+    if {$k != $last} {
+      set chain [concat [lreplace $chain $k $k] [list [lindex $chain $k]]]
+    }
+
     set scan_in [$block findBTerm "scan_in\[$index\]"]
     set net [$scan_in getNet]
     if {$net eq "NULL"} {
