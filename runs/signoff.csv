@@ -1,32 +1,32 @@
 name,figure,value
 lpc,bench_line_cycles,1044
-lpc,cell_area_um2,583580
+lpc,cell_area_um2,579399
 lpc,core_area_um2,6.0583e+06
 lpc,die_area_um2,6.11534e+06
 lpc,excepted_endpoints,1641
 lpc,exceptions,31
-lpc,hold_slack_ns,0.086738
+lpc,hold_slack_ns,0.086529
 lpc,max_delays_ns,82.272
 lpc,period_ns,12.121
-lpc,power_mw,122.833
-lpc,setup_slack_ns,2.29299
+lpc,power_mw,122.786
+lpc,setup_slack_ns,1.91798
 lpc,synth_cells,39518
 lpc,timed_endpoints,34793
-lpc,wire_length_um,3.13763e+06
+lpc,wire_length_um,3.18789e+06
 lpc100,bench_line_cycles,1044
-lpc100,cell_area_um2,571378
+lpc100,cell_area_um2,571353
 lpc100,core_area_um2,6.0583e+06
 lpc100,die_area_um2,6.11534e+06
 lpc100,excepted_endpoints,1641
 lpc100,exceptions,31
-lpc100,hold_slack_ns,0.094151
+lpc100,hold_slack_ns,0.093481
 lpc100,max_delays_ns,70.151
 lpc100,period_ns,10
-lpc100,power_mw,132.482
-lpc100,setup_slack_ns,0.955329
+lpc100,power_mw,132.479
+lpc100,setup_slack_ns,0.929563
 lpc100,synth_cells,40722
 lpc100,timed_endpoints,34793
-lpc100,wire_length_um,3.12686e+06
+lpc100,wire_length_um,3.12302e+06
 lpc100_eco1,bench_line_cycles,1044
 lpc100_eco1,cell_area_um2,577131
 lpc100_eco1,cells_changed,74
