@@ -412,6 +412,134 @@ reports and the changes that followed.
      -
      - 0
      - 0.656
+   * - release_1_8.rst, ``lpc`` first layout of the repaired RTL
+     - crossings and slack passed; make clock-trees failed: clk_core 3.516 ns
+     - +2.418
+     - 0
+     - +0.081
+     -
+     -
+     -
+   * - release_1_8.rst, ``lpc5`` first layout of the repaired RTL
+     - crossings and slack passed; make clock-trees failed: clk_core 3.798 ns
+     - +1.149
+     - 0
+     - +0.100
+     -
+     -
+     -
+   * - release_1_8.rst, ``lpc100`` first layout, record run
+     - SIGNOFF FAIL: electrical, rst_pix_n meets logic with no buffer
+     - +0.912
+     - 0
+     - +0.089
+     -
+     - 0
+     - 0.570
+   * - release_1_8.rst, ``lpc5`` tree trials (eleven settings)
+     - make clock-trees: 3.446 ns with the root gate in its sinks' box, 0.12 ns, 250 um (kept)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - release_1_8.rst, ``lpc`` and ``lpc100`` figure checks after the tree and port changes
+     - slack failed: hold at ff -0.020 and -0.009 ns from scan_in[2]
+     -
+     -
+     - -0.020
+     -
+     -
+     -
+   * - release_1_8.rst, ``lpc`` record of the figure checks (layouts of bb9734e)
+     - 8 checks passed (bench, size, placement, routing, power, slack, constrained, exceptions)
+     - +2.293
+     - 0
+     - +0.087
+     -
+     -
+     - 0.584
+   * - release_1_8.rst, ``lpc100`` record of the figure checks (layouts of bb9734e)
+     - 8 checks passed
+     - +0.955
+     - 0
+     - +0.094
+     -
+     -
+     - 0.571
+   * - release_1_8.rst, ``lpc5`` record of the figure checks (layouts of bb9734e)
+     - 8 checks passed
+     - +1.195
+     - 0
+     - +0.101
+     -
+     -
+     - 0.657
+   * - release_1_8.rst, ``lpc5`` release run (layouts of bb9734e, unchanged at 4989f80)
+     - SIGNOFF PASS at the release bars, every project script
+     - +1.195
+     - 0
+     - +0.101
+     -
+     - 0
+     - 0.657
+   * - release_1_8.rst, ``lpc100`` release run (layouts of bb9734e)
+     - SIGNOFF FAIL: clocks, typical clock-pin slew 158.95 ps on seven flops
+     -
+     -
+     -
+     -
+     -
+     -
+   * - release_1_8.rst, ``lpc`` release run (layouts of bb9734e)
+     - make signoff stopped at the floorplan check: chain 6 ends on a geometry-copy flop
+     -
+     -
+     -
+     -
+     -
+     -
+   * - release_1_8.rst, ``lpc`` record (figure and clock checks, layouts of 4989f80)
+     - 9 checks passed
+     - +1.918
+     - 0
+     - +0.087
+     -
+     -
+     - 0.579
+   * - release_1_8.rst, ``lpc100`` record (figure and clock checks, layouts of 4989f80)
+     - 9 checks passed
+     - +0.930
+     - 0
+     - +0.093
+     -
+     -
+     - 0.571
+   * - release_1_8.rst, ``lpc100`` release run (layouts of 4989f80)
+     - SIGNOFF PASS at the release bars, every project script
+     - +0.930
+     - 0
+     - +0.093
+     -
+     - 0
+     - 0.571
+   * - release_1_8.rst, ``lpc`` release run (layouts of 4989f80)
+     - every project script passed; the sign-off was killed in its DRC when memory ran out beside a landing-check run
+     -
+     -
+     -
+     -
+     -
+     -
+   * - release_1_8.rst, ``lpc`` release sign-off run again alone (layouts of 4989f80)
+     - SIGNOFF PASS at the release bars
+     - +1.918
+     - 0
+     - +0.087
+     -
+     - 0
+     - 0.579
 
 The first sign-off ran on the layout of an earlier flow state, before the final
 hold and tree settings of layout_first.rst. signoff_second.rst is the run on the
@@ -436,9 +564,9 @@ lpc5_*.png pictures are the same views of the 5-tap level (make place-lpc5 and
 make handoff-lpc5). lpc5_spares.png shows the islands of release 1.6, and
 lpc5_eco1_cells.png the three spares that ECO lpc5_eco1 takes and its six
 signal nets (scripts/spare_image.tcl, make handoff of release 1.6). From release
-1.7 the routed, congestion and spare pictures of every level show its release
-1.7 layout, and the eco pictures stay as records of the ECOs. rtl_repairs.rst
-holds the runs of the RTL repairs of release 1.7. open_items.rst keeps the items
-carried from releases 1.2 to 1.6 and those noticed in release 1.7 that fail no
-check.
+1.8 the routed, congestion and spare pictures of every level show its release
+1.8 layout, and the eco pictures stay as records of the ECOs. rtl_repairs.rst
+and rtl_repairs_1_8.rst hold the runs of the RTL repairs of releases 1.7 and
+1.8. open_items.rst keeps the items carried from releases 1.2 to 1.7 and those
+noticed in release 1.8 that fail no check.
 
