@@ -107,6 +107,10 @@ Noticed in release 1.8
   of a later frame could still match a whole line that never got its own result, if
   a core stop holds the writer in that line's last 16 pixels; no case was found in
   which its neighbours are not flagged as well.
-* The release 1.8 layouts were routed from a run whose constraints differed from
-  the committed ones only in comments. The route stage saw the same clock-tree
-  database and was not redone, and the released checksums are of those DEFs.
+* The clock-tree builder's result moves by tenths of a nanosecond with small
+  changes of the netlist. Release 1.8's settings were chosen among eleven tried
+  on ``lpc5``'s placed database, and lpc's cell area moved by 10,000 um2 with flow
+  changes that did not touch its tree settings.
+* The release runs ran on the working tree's build, one level at a time or two
+  side by side; no make signoff or make release ran on a fresh clone of the final
+  commit.

@@ -185,6 +185,9 @@ settings, as the repairs after the tree came out differently.
 Not run
 =======
 
-* A make signoff or make release of the final commit on a fresh clone.
+* A make signoff or make release of the final commit on a fresh clone. The
+  landing checks (.ci/run) passed on a clean clone of commit 093c5b2 with an
+  empty HOME in 10.8 min, alone on the machine; the later commits change run
+  records and the README only.
 * A design review of the release 1.8 changes before the work.
 
